@@ -126,8 +126,26 @@ module fxrx_gearbox
   end
 
   // CHECKS
+  // A check is judged only after this block has been held in reset for seven
+  // edges in a row. From a random start the reset retiming registers of both
+  // levels hold random values for up to five edges, and a random low among
+  // them is no reset: the checked registers still hold their start values.
+  // Nothing but the checks reads these registers, so synthesis removes them.
+  logic [2:0] reset_edges = 3'd0;
+  logic       checks_armed = 1'b0;
+  always_ff @(posedge clk_core) begin
+    if (core_reset_n) begin
+      reset_edges <= 3'd0;
+    end else if (reset_edges != 3'd7) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd7) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The phase register leaves its reset on the same edge as this block, so the
   // first sample after release still holds the reset value.
-  phase_alternates : assert property (@(posedge clk_core) disable iff (!core_reset_n) $past(core_reset_n) |-> phase_after_word != $past(phase_after_word));
+  phase_alternates : assert property (@(posedge clk_core) disable iff (!core_reset_n || !checks_armed) $past(core_reset_n) |-> phase_after_word != $past(phase_after_word));
 
 endmodule

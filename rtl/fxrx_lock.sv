@@ -215,7 +215,25 @@ module fxrx_lock
   assign locked = (state == LOCKED);
 
   // CHECKS
-  offset_in_range : assert property (@(posedge clk_core) disable iff (!core_reset_n) offset < OFFSET_BITS'(OFFSETS));
-  state_legal : assert property (@(posedge clk_core) disable iff (!core_reset_n) state != 2'd3);
+  // A check is judged only after this block has been held in reset for seven
+  // edges in a row. From a random start the reset retiming registers of both
+  // levels hold random values for up to five edges, and a random low among
+  // them is no reset: the checked registers still hold their start values.
+  // Nothing but the checks reads these registers, so synthesis removes them.
+  logic [2:0] reset_edges = 3'd0;
+  logic       checks_armed = 1'b0;
+  always_ff @(posedge clk_core) begin
+    if (core_reset_n) begin
+      reset_edges <= 3'd0;
+    end else if (reset_edges != 3'd7) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd7) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  offset_in_range : assert property (@(posedge clk_core) disable iff (!core_reset_n || !checks_armed) offset < OFFSET_BITS'(OFFSETS));
+  state_legal : assert property (@(posedge clk_core) disable iff (!core_reset_n || !checks_armed) state != 2'd3);
 
 endmodule

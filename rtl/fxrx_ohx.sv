@@ -191,6 +191,25 @@ module fxrx_ohx
   end
 
   // CHECKS
-  offer_held : assert property (@(posedge clk_div4) disable iff (!div4_reset_n) oh_valid && !oh_ready |=> oh_valid && $stable(oh_data) && $stable(oh_instance));
+  // A check is judged only after this block has been held in reset for three
+  // edges in a row. clk_div4 stops while the dividers are held, and the top's
+  // synchronizer is cleared meanwhile, so only the retiming register here holds
+  // a random start value when the clock restarts, and a random low from it is
+  // no reset: the checked registers still hold their start values. Nothing but
+  // the checks reads these registers, so synthesis removes them.
+  logic [1:0] reset_edges = 2'd0;
+  logic       checks_armed = 1'b0;
+  always_ff @(posedge clk_div4) begin
+    if (div4_reset_n) begin
+      reset_edges <= 2'd0;
+    end else if (reset_edges != 2'd3) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+    if (reset_edges == 2'd3) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  offer_held : assert property (@(posedge clk_div4) disable iff (!div4_reset_n || !checks_armed) oh_valid && !oh_ready |=> oh_valid && $stable(oh_data) && $stable(oh_instance));
 
 endmodule
