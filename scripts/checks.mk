@@ -29,7 +29,7 @@ CHECK_FF_LIBS = $(ASAP7_FF_LIBS) $(ASAP7_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 require = @for file in $(1); do test -s $$file || { echo "$@: $$file is missing"; exit 1; }; done
 
-.PHONY: checks checks-fxrx scan-shift-fxrx_intf scan-shift-fxrx reset-xcheck-fxrx_intf \
+.PHONY: checks checks-fxrx scan-shift-fxrx_intf scan-shift-fxrx reset-xcheck-fxrx_intf latency-fxrx \
   reset-xcheck-fxrx clock-report-fxrx_intf clock-report-fxrx flat-timing vt-share-all
 
 # The router's sessions of these checks keep to the checks' thread count
@@ -37,7 +37,7 @@ scan-shift-fxrx_intf scan-shift-fxrx clock-report-fxrx_intf clock-report-fxrx fl
   NUM_CORES = $(CHECK_THREADS)
 
 checks: scan-shift-fxrx_intf reset-xcheck-fxrx_intf clock-report-fxrx_intf
-checks-fxrx: scan-shift-fxrx reset-xcheck-fxrx clock-report-fxrx flat-timing vt-share-all
+checks-fxrx: scan-shift-fxrx reset-xcheck-fxrx clock-report-fxrx flat-timing vt-share-all latency-fxrx
 
 # CELL MODELS
 # The kit has behavioural models of its RVT cells only. LVT and SLVT cells
@@ -173,3 +173,15 @@ vt-share-all:
 	$(PYTHON) scripts/vt_share_all.py --top fxrx=$(FXRX_VT_DEF) --block fxrx_intf=$(INTF_VT_DEF) \
 	  --lef $(ASAP7_LEFS) $(ASAP7_DIR)/lef/fakeram7_64x256.lef $(INTF_VT_LEF) \
 	  --limit 35 --report $(CHECKS_DIR)/vt/all_levels.txt
+
+# LATENCY OVER RELOCKS
+# The bench's relock runs on the final netlist, from each start that the
+# sign-off's netlist simulation gives them, relock three times with random
+# interface skews. Their latency lines are judged against the 12-cycle limit
+# and for equality over the relocks of each run.
+LATENCY_LOGS ?= $(FXRX_SIGNOFF_OUT)/gatesim/final/run.test=relock*.log
+
+latency-fxrx:
+	mkdir -p $(CHECKS_DIR)/latency
+	$(PYTHON) scripts/latency_report.py --logs '$(LATENCY_LOGS)' --limit 12 \
+	  --report $(CHECKS_DIR)/latency/relocks.txt

@@ -27,9 +27,9 @@ lib = { slow = "build/fxrx_intf/views/fxrx_intf_SS.lib", typical = "build/fxrx_i
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_intf*/scan_in*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after the floorplan"
+reason = "scan flops and chains are inserted after the floorplan, and stitching feeds each partition's scan_in pins from the top's chain segments"
 
 # PORTS BEYOND THE LOCKED ONES
 [[timing.port]]
@@ -50,14 +50,19 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 
 # FUNCTION
-# In a netlist without delays the dividers' outputs would rise in the same
-# instant as the clk_core registers update, so clk_div2 registers would take
-# clk_core data a cycle late. The circuit orders them by the divider's
-# clock-to-output and the clock tree, with clk_div2 at the word registers
-# ahead of clk_core at the beat registers. The clk_core mux takes that
-# order's place in simulation.
+# Netlist simulation has no cell delays, while the circuit depends on three of
+# them. The dividers' registers run on clk_core at the port, and the delay line
+# on clk_core matches their clock-to-output, so that clk_core, clk_div2 and
+# clk_div4 leave the generator together. The generator's other registers at the
+# port (reset synchronizers, divided_held, restart_count) reach registers on
+# the trees over paths that hold repair makes longer than the trees' insertion
+# delay, so that those registers take their values on the next edge. Without
+# the delays the divided clocks rise a step after the clk_core registers
+# update, and the port registers update before the tree registers sample them.
+# The model: 100 ps for the dividers and the clk_core mux, which stands for the
+# delay line that placement replaced, and 400 ps for the other port registers.
 [sim]
-delay_ps = { "u_clkgen.u_mux_core.u_cell" = 150 }
+delay_ps = { "u_clkgen.u_mux_core.u_cell" = 100, "u_clkgen.divide2*" = 100, "u_clkgen.divide4*" = 100, "u_clkgen.divided_held*" = 400, "u_clkgen.restart_count*" = 400, "u_clkgen.u_sync_core.*" = 400, "u_clkgen.u_sync_oam.*" = 400 }
 
 [[mutants.keep]]
 module = "fxrx_clkgen"
