@@ -67,11 +67,13 @@ set_input_delay {*}$outside -max 400 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 
 # Chain 0 starts on a clk_ring register of the register node, so its scan_in
-# meets the ring crossing bound, which counts from the clock edge without the
-# tree and cannot hold a clk_core input budget. That scan input carries data
-# only in shift mode, where it is timed on clk_scan, so only its setup check
-# is dropped here and the hold check stays.
-set_false_path -setup -from [get_ports scan_in*] -to [get_clocks clk_ring]
+# crosses from the clk_core budget into clk_ring. The ring crossing bound of
+# one clk_core period counts from the clock edge without the tree and cannot
+# hold a clk_core input budget that includes the tree's mean arrival. That
+# scan input carries data only in shift mode, where it is timed on clk_scan,
+# and in this mode scan_en keeps the scan input deselected. The path is
+# bounded by one clk_ring period instead, and its hold check stays.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks clk_ring]
 
 # In functional mode each chain ends on a register of the southern partition
 # (chain 0 on a clk_div2 one), whose state nothing outside samples. scan_out

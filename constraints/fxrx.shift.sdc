@@ -67,11 +67,17 @@ set_output_delay {*}$outside -min 300 $outputs
 # FUNCTIONAL PATHS
 # scan_en holds every scan flop on its scan input and the SRAMs stay outside
 # the chains, so nothing that reaches a scan flop's data input or an SRAM
-# input is captured while shifting. Their hold checks are dropped, because in
-# this mode the divided and ring trees run 100 to 300 ps ahead of the clk_core
-# tree. The chains themselves, through scan inputs and lockup latches, keep
-# their hold checks.
+# input from a register or an SRAM is captured while shifting. Those hold
+# checks are dropped, because in this mode the divided and ring trees run 100
+# to 300 ps ahead of the clk_core tree. The chains themselves, through scan
+# inputs and lockup latches, keep their hold checks, and so do the paths from
+# the ports, which the tester's budgets above bound. The scan shift check
+# (make scan-shift-fxrx) proves from the netlist that every scan flop's SE pin
+# follows the scan_en port through buffers and an even number of inverters,
+# at both levels, and then shifts a pattern through every chain with scan_en
+# held at 1 and compares it at scan_out.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
 set srams [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"]
-set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "name == D"]
-set_false_path -hold -to [get_pins -of_objects $srams -filter "direction == input && name != clk"]
+set launchers [concat [all_registers] $srams]
+set_false_path -hold -from $launchers -to [get_pins -of_objects $scan_flops -filter "name == D"]
+set_false_path -hold -from $launchers -to [get_pins -of_objects $srams -filter "direction == input && name != clk"]

@@ -26,10 +26,10 @@ gds = "build/fxrx_intf/signoff/final.gds"
 lib = { slow = "build/fxrx_intf/views/fxrx_intf_SS.lib", typical = "build/fxrx_intf/views/fxrx_intf_TT.lib", fast = "build/fxrx_intf/views/fxrx_intf_FF.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_intf*/scan_in*"]
+hold = { scan_en = 0, scan_mode = 0, "u_intf*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after the floorplan, and stitching feeds each partition's scan_in pins from the top's chain segments"
+reason = "scan flops and chains are inserted after the floorplan; stitching feeds each partition's scan_in pins from the top's chain segments, which only scan flops' deselected scan inputs read while scan_en is 0"
 
 # PORTS BEYOND THE LOCKED ONES
 [[timing.port]]
