@@ -12,8 +12,10 @@ FXRX_SOURCES = $(shell sed -e 's/[\#].*//' -e '/^\/\//d' $(FXRX_FILE_LIST))
 FXRX_SDC ?= constraints/fxrx.func.sdc
 FXRX_SHIFT_SDC ?= constraints/fxrx.shift.sdc
 FXRX_SCAN_CHAINS := 8
-# Reset synchronizers and the dividers stay plain flops, outside the chains
-FXRX_SCAN_EXCLUDE ?= u_sync_* u_clkgen.u_sync_* u_clkgen.divide*
+# Reset synchronizers and the generator's registers on clk_core at the port
+# (dividers, divided_held, restart_count) stay plain flops, outside the chains:
+# the tester holds clk_core low while it shifts, so they could not shift.
+FXRX_SCAN_EXCLUDE ?= u_sync_* u_clkgen.u_sync_* u_clkgen.divide* u_clkgen.restart_count*
 FXRX_SLVT_LIMIT := 35
 
 # MACRO VIEWS

@@ -166,6 +166,60 @@ class Tracer:
         return self.segments[key]
 
 
+# SCAN ENABLE
+# While shifting, every scan flop must select its scan input, so its SE pin has
+# to follow the scan_en port of its module through buffers and even
+# inversions, and every block's scan_en pin likewise. This is what makes the
+# shift mode's dropped hold checks into scan flops' data pins safe.
+def enable_root(tracer, module_name, bit):
+    nets = tracer.nets(module_name)
+    parity = 0
+    for _ in range(64):
+        if bit is None:
+            return "unconnected", parity
+        if bit in tracer.input_ports(module_name):
+            return bit, parity
+        drivers = nets.drivers.get(bit, [])
+        if len(drivers) != 1:
+            return f"net {bit} with {len(drivers)} drivers", parity
+        instance, pin, _ = drivers[0]
+        base = netlist.kit_cell(instance.cell) or ""
+        if BUFFER.match(base) or INVERTER.match(base):
+            parity ^= 1 if INVERTER.match(base) else 0
+            bit = nets.pin_bit(instance, "A")
+        else:
+            return f"cell {instance.name} ({instance.cell})", parity
+    return f"a path of over 64 cells to {bit}", parity
+
+
+def check_enables(tracer, module_name, checked=None):
+    checked = checked if checked is not None else {}
+    if module_name in checked:
+        return checked[module_name]
+    nets = tracer.nets(module_name)
+    expected = nets.find("scan_en")
+    count = 0
+    bad = []
+    for instance in tracer.modules[module_name].instances:
+        if instance.cell in tracer.modules:
+            pin = "scan_en"
+            count += check_enables(tracer, instance.cell, checked)
+        elif SCAN_FLOP.match(netlist.kit_cell(instance.cell) or ""):
+            pin = "SE"
+            count += 1
+        else:
+            continue
+        root, parity = enable_root(tracer, module_name, nets.pin_bit(instance, pin))
+        if root != expected or parity:
+            bad.append(f"{instance.name}/{pin} follows {root}{' inverted' if parity else ''}")
+    if bad:
+        for text in bad[:5]:
+            print(f"{module_name}: {text}")
+        fail(f"{module_name}: {len(bad)} scan enable pins do not follow the scan_en port")
+    checked[module_name] = count
+    return count
+
+
 def describe(item):
     kind, thing, _ = item
     if kind == "port":
@@ -213,7 +267,10 @@ def trace(args):
         chains.append({"index": index, "length": len(chain["flops"]), "parity": chain["parity"],
                        "latches": chain["latches"], "first": chain["flops"][0], "last": chain["flops"][-1]})
 
+    enabled = check_enables(tracer, args.top)
     counts = count_flops(modules, args.top)
+    if enabled != counts["scan"]:
+        fail(f"{counts['scan']} scan flops in the netlist, {enabled} with their enable traced")
     on_chains = sum(chain["length"] for chain in chains)
     if on_chains != counts["scan"]:
         fail(f"{counts['scan']} scan flops in the netlist, {on_chains} on the chains")
@@ -221,7 +278,8 @@ def trace(args):
     for chain in chains:
         print(f"chain {chain['index']}  flops {chain['length']:5d}  lockup latches {chain['latches']}  "
               f"inversions {'odd' if chain['parity'] else 'even'}")
-    print(f"scan flops {counts['scan']}, all on chains; plain flops {counts['plain']}")
+    print(f"scan flops {counts['scan']}, all on chains, every SE pin following scan_en; "
+          f"plain flops {counts['plain']}")
     with open(args.out, "w") as handle:
         json.dump({"top": args.top, "chains": chains, "scan_flops": counts["scan"],
                    "plain_flops": counts["plain"]}, handle, indent=1)

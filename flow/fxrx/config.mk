@@ -91,6 +91,9 @@ export FXRX_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_
 # Hold is repaired with 10 ps in hand; 5 ps left a scan hop 4 ps short once
 # extracted.
 export HOLD_SLACK_MARGIN      = 10
+# The routed top missed the 320 ps slew limit by 13 ps on two partition output
+# nets (runs/fxrx/10): repair keeps slews 10% under the limit
+export SLEW_MARGIN            = 10
 
 # ROUTING
 # The router's design repair on global-route parasitics made no progress in
