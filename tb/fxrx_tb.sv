@@ -1215,7 +1215,9 @@ module fxrx_tb;
 
     // Every offset on every interface: with no bit error at threshold 0, once at a random threshold with that many
     // errors and once with one more, and at threshold 14 with fifteen errors in a row in each quarter of the
-    // marker, from its first bit and from its second, so that the running counts take both parities.
+    // marker, from its first bit and from its second, so that the running counts take both parities. Last, at
+    // threshold 15 with twenty errors in a row in each quarter, which the quarter's count must hold at its
+    // saturation of sixteen: a count that wrapped would read four and find the marker.
     reg_write(REG_CONTROL, 32'h0000_0000);
     u_egress.forbid_align = 1;
     for (int p = 0; p < 4; p++) begin
@@ -1230,22 +1232,23 @@ module fxrx_tb;
         order[p][other] = keep;
       end
     end
-    for (int round = 0; round < 440; round++) begin
+    for (int round = 0; round < 600; round++) begin
       int kind;
-      kind = round < 40 ? 0 : round < 120 ? 1 : 2;
-      threshold = kind == 0 ? 0 : kind == 1 ? $urandom_range(15, 0) : 14;
+      kind = round < 40 ? 0 : round < 120 ? 1 : round < 440 ? 2 : 3;
+      threshold = kind == 0 ? 0 : kind == 1 ? $urandom_range(15, 0) : kind == 2 ? 14 : 15;
       if (round == 0 || kind != 2 || round == 120)
         reg_write(REG_LOCK_CONFIG, lock_setting(threshold, round % 3, round % 4));
       first = cycle + 60;
       for (int p = 0; p < 4; p++) begin
         offsets[p] = order[p][round % 40];
-        errors[p] = kind == 0 ? 0 : kind == 1 ? threshold + (p + round + round / 40) % 2 : 15;
+        errors[p] = kind == 0 ? 0 : kind == 1 ? threshold + (p + round + round / 40) % 2 : kind == 2 ? 15 : 20;
         marker[p] = first + $urandom_range(20, 0);
       end
       restart_all(offsets, marker);
       for (int p = 0; p < 4; p++)
         marker_flips[p][next_marker_frame(p)] = kind == 2 ? early_error_bits((p + round / 40) % 4, errors[p],
                                                                              (round - 120) / 160)
+                                              : kind == 3 ? early_error_bits((p + round / 40) % 4, errors[p], 0)
                                                           : marker_error_bits(errors[p]);
       wait_until(first + 40);
       read_status(status);
@@ -1309,6 +1312,31 @@ module fxrx_tb;
     end
     for (int p = 0; p < 4; p++)
       reg_expect(REG_INTF_COUNTS + 8'(p), 32'h0000_ffff, 32'd2, "one miss in LOCKED, relock count");
+
+    // verify_frames 2 and miss_limit 5: the hunt's marker and one more stay in VERIFY, the next locks, and the
+    // fifth miss in a row returns to HUNT.
+    reg_write(REG_LOCK_CONFIG, lock_setting(threshold, 5, 2));
+    expected = '{1, 1, 2, 2, 2, 2, 2, 0, 0, 0};
+    first = cycle + 300;
+    for (int p = 0; p < 4; p++) begin
+      offsets[p] = $urandom_range(39, 0);
+      marker[p] = first + $urandom_range(100, 0);
+    end
+    restart_all(offsets, marker);
+    for (int p = 0; p < 4; p++) begin
+      frame[p] = next_marker_frame(p);
+      for (int m = 3; m < 8; m++)
+        marker_flips[p][frame[p] + m] = marker_error_bits(threshold + 1);
+    end
+    for (int m = 0; m < 8; m++) begin
+      wait_until(first + 100 + longint'(m) * FRAME_BEATS + 150);
+      for (int p = 0; p < 4; p++)
+        reg_expect(REG_INTF_STATUS + 8'(p), m == 7 ? 32'h0000_0003 : 32'h0000_00ff,
+                   {24'd0, 6'(offsets[p]), 2'(expected[m])},
+                   $sformatf("marker %0d under verify_frames 2 and miss_limit 5, state and offset", m));
+    end
+    for (int p = 0; p < 4; p++)
+      reg_expect(REG_INTF_COUNTS + 8'(p), 32'h0000_ffff, 32'd3, "five misses in LOCKED, relock count");
     reg_write(REG_CONTROL, 32'h0000_0004);
     for (int p = 0; p < 4; p++)
       reg_expect(REG_INTF_COUNTS + 8'(p), '1, '0, "offsets, INTF_COUNTS after clear_counters");
