@@ -205,8 +205,32 @@ $(FXRX_STAMPS)/route: FORCE | $(FXRX_DIR)/5_1_grt.def
 	@$(STAMP) $@ --files $(FXRX_DIR)/5_1_grt.odb $(FXRX_DIR)/5_1_grt.sdc flow/fxrx/config.mk \
 	  flow/fxrx/route_post.tcl flow/fxrx/clock_arrivals.tcl
 
-$(FXRX_DIR)/5_route.def: $(FXRX_STAMPS)/route
+# The router's database is kept as 5_3_routed.odb, and the ECO stage below
+# writes 5_route.odb from it.
+$(FXRX_DIR)/5_3_routed.odb: $(FXRX_STAMPS)/route
 	$(FXRX_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mv $(FXRX_DIR)/5_route.odb $@
+
+# ECO STAGE
+# Slew on the routed database, from its own extraction: one buffer beside the
+# driver of each net within 10% of the 320 ps limit (flow/fxrx/eco.tcl).
+FXRX_ECO_FILL_CELLS := $(foreach vt,$(ASAP7_VTS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 \
+  DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(patsubst %VT,%,$(vt))))
+
+$(FXRX_STAMPS)/eco: FORCE | $(FXRX_DIR)/5_3_routed.odb
+	@$(STAMP) $@ --files $(FXRX_DIR)/5_3_routed.odb $(FXRX_SDC) flow/fxrx/eco.tcl $(FXRX_INTF_LIB) \
+	  --text "$(ASAP7_SS_LIBS)" "$(FXRX_ECO_FILL_CELLS)" "$(NUM_CORES)"
+
+$(FXRX_DIR)/5_route.def: $(FXRX_STAMPS)/eco
+	mkdir -p $(FXRX_DIR)/eco
+	DB_IN=$(FXRX_DIR)/5_3_routed.odb DB_OUT=$(FXRX_DIR)/5_route.odb WORK_DIR=$(FXRX_DIR)/eco \
+	  SDC=$(abspath $(FXRX_SDC)) LIB_FILES="$(ASAP7_SS_LIBS) $(FXRX_MACRO_LIBS)" \
+	  RC_SCRIPT=$(ASAP7_DIR)/setRC.tcl RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	  SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN=10 ECO_BUFFER=BUFx4f_ASAP7_75t_L \
+	  FILL_CELLS="$(FXRX_ECO_FILL_CELLS)" MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 \
+	  MAX_ROUTING_LAYER=M7 ROUTING_ADJUSTMENT=0.25 \
+	  $(call pnr_script,flow/fxrx/eco.tcl,$(FXRX_DIR)/logs/5_4_eco.log)
+	@grep -E "FLW-09(71|74|77|79|80)" $(FXRX_DIR)/logs/5_4_eco.log
 	$(call fxrx_save,5_route)
 
 $(FXRX_STAMPS)/final: FORCE | $(FXRX_DIR)/5_route.def

@@ -1,0 +1,179 @@
+# ECO STAGE: SLEW ON THE ROUTED TOP
+# Extraction gives some partition output nets more slew than the estimates
+# that the flow repairs against: a partition pin drives a long wire to a
+# buffer that repair placed near the SRAMs. This stage reads the routed and
+# filled database, extracts it, and puts one buffer next to the driver of each
+# net whose slew is within ECO_SLEW_MARGIN percent of the limit, or over it.
+# Only the new buffers are placed, only the split nets are routed again, and
+# the fill is rebuilt. The stage fails if a net is still over the limit with
+# margin after the change, or if the router leaves violations.
+#
+# Environment: DB_IN, DB_OUT, SDC, LIB_FILES (slow corner), RC_SCRIPT,
+# RCX_RULES, SLEW_LIMIT_PS, ECO_SLEW_MARGIN, ECO_BUFFER, FILL_CELLS,
+# WORK_DIR, NUM_CORES, MIN_ROUTING_LAYER, MIN_CLK_ROUTING_LAYER,
+# MAX_ROUTING_LAYER, ROUTING_ADJUSTMENT.
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(DB_IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(RC_SCRIPT)
+set_thread_count $::env(NUM_CORES)
+
+set work $::env(WORK_DIR)
+set limit $::env(SLEW_LIMIT_PS)
+set aim [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set block [ord::get_db_block]
+
+proc extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $name
+  read_spef $name
+}
+
+# The pins whose slew is above the aim, from the report of violators
+proc slew_violators {aim} {
+  set_max_transition $aim [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match "*VIOLATED*" $line]} {
+      utl::error FLW 970 "ECO: unread line of the slew report: $line"
+    }
+  }
+  return $pins
+}
+
+# DRIVERS TO BUFFER
+extract $work/eco_before.spef
+set slack_before [sta::worst_slack_cmd max]
+utl::info FLW 979 "ECO: before the change, worst setup slack [format %.1f $slack_before] ps at SS."
+set pins [slew_violators $aim]
+set nets {}
+foreach pin_name $pins {
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  set net_name [get_full_name $net]
+  if {[lsearch -exact $nets $net_name] < 0} {
+    lappend nets $net_name
+  }
+}
+utl::info FLW 971 "ECO: [llength $pins] pins above [format %.0f $aim] ps on [llength $nets] nets."
+if {[llength $nets] == 0} {
+  utl::info FLW 972 "ECO: nothing to change; the database is written unchanged."
+  write_db $::env(DB_OUT)
+  return
+}
+
+# The buffer goes 1.5 um outside the driver pin, on the side away from its
+# own cell or partition, and legalization moves it to the nearest free site.
+proc buffer_location {iterm} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set cell [[$iterm getInst] getBBox]
+  set step [expr {1.5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set sides [list [list [expr {$x - [$cell xMin]}] [expr {-$step}] 0] \
+    [list [expr {[$cell xMax] - $x}] $step 0] \
+    [list [expr {$y - [$cell yMin]}] 0 [expr {-$step}]] \
+    [list [expr {[$cell yMax] - $y}] 0 $step]]
+  lassign [lindex [lsort -real -index 0 $sides] 0] distance dx dy
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {($x + $dx) / $units}] [expr {($y + $dy) / $units}]]
+}
+
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTING_ADJUSTMENT)
+global_route -start_incremental
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+set touched {}
+set count 0
+foreach net_name $nets {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver == "NULL"} {
+    utl::error FLW 973 "ECO: net $net_name has no driver."
+  }
+  set location [buffer_location $driver]
+  set buffer [insert_buffer -buffer_cell $::env(ECO_BUFFER) -net [get_nets $net_name] \
+    -location $location -buffer_name eco_slew -net_name eco_slew]
+  incr count
+  lappend touched $net_name
+  foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+    set other [$iterm getNet]
+    if {$other != "NULL" && [lsearch -exact $touched [$other getName]] < 0} {
+      lappend touched [$other getName]
+    }
+  }
+}
+utl::info FLW 974 "ECO: $count buffers inserted; [llength $touched] nets to route again."
+
+# PLACEMENT OF THE NEW BUFFERS ALONE
+set added {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+  } elseif {[$inst getPlacementStatus] == "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $added {
+  utl::info FLW 975 "ECO: [$inst getName] at [$inst getLocation]"
+}
+
+# ROUTING OF THE SPLIT NETS
+foreach net_name $touched {
+  set net [$block findNet $net_name]
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $work/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  utl::error FLW 976 "ECO: the router left $violations violations."
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# THE RESULT
+extract $work/eco_after.spef
+set left [slew_violators $limit]
+set near [slew_violators $aim]
+utl::info FLW 977 "ECO: after the change [llength $left] pins over $limit ps, [llength $near] above [format %.0f $aim] ps."
+if {[llength $left] > 0} {
+  utl::error FLW 978 "ECO: [llength $left] pins are still over the slew limit: [lrange $left 0 4]"
+}
+set_max_transition $limit [current_design]
+set slack_after [sta::worst_slack_cmd max]
+utl::info FLW 980 "ECO: after the change, worst setup slack [format %.1f $slack_after] ps at SS."
+if {$slack_after < $slack_before - 1.0 && $slack_after < 0} {
+  report_checks -path_delay max -digits 1
+  utl::error FLW 981 "ECO: the change costs setup slack."
+}
+write_db $::env(DB_OUT)
