@@ -135,3 +135,27 @@ Findings
        come.
      - sign-off gatesim (random starts); bench runs from random register
        values
+   * - P3
+     - ``restart_count``, which opens the clk_oam gate, runs on clk_core at
+       the port like the dividers, but stitching put it on scan chain 7. The
+       tester holds clk_core low while shifting, so the chain carried only
+       unknown bits. Found by the scan shift simulation of the routed top.
+     - high
+     - The generator's registers on clk_core at the port stay plain flops,
+       outside the chains, with the reset synchronizers and the dividers.
+     - scan shift of the routed top (``make scan-shift-fxrx`` on the final
+       databases, runs/checks/08)
+   * - P4
+     - In a netlist simulation without delays, the dividers' registers update
+       before the clk_core tree registers sample, so a register that the
+       generator's port registers feed (``phase_div2``) left reset one edge
+       early, and the partitions paired the wrong beats into words; the group
+       never aligned. The layout orders them by clock-to-output, the delay
+       line and hold-repaired paths longer than the trees' insertion delay.
+       Found by sign-off gatesim once the partitions' assertions were guarded.
+     - medium (simulation only)
+     - The netlist simulation's delay model (``signoff/fxrx.toml``, ``[sim]``)
+       gives the dividers and the clk_core mux 100 ps and the generator's other
+       port registers 400 ps; the partitions' assertions are judged only after
+       seven edges in reset.
+     - sign-off gatesim of the top, 24 of 24 (runs/fxrx/11)
