@@ -3,18 +3,28 @@
 # that the flow repairs against: a partition pin drives a long wire to a
 # buffer that repair placed near the SRAMs. This stage reads the routed and
 # filled database, extracts it, and puts one buffer next to the driver of each
-# net whose slew is within ECO_SLEW_MARGIN percent of the limit, or over it.
-# Only the new buffers are placed, only the split nets are routed again, and
-# the fill is rebuilt. The stage fails if a net is still over the limit with
-# margin after the change, or if the router leaves violations.
+# net whose slew at the slow corner is within ECO_SLEW_MARGIN percent of the
+# limit, or over it. Only the new buffers are placed, only their nets are
+# routed again, and the fill is rebuilt. The stage fails if a pin is still over
+# the limit after the change, if the router leaves violations, or if setup
+# slack drops. It also reports the registers' clock pins above the clock slew
+# limit at the typical corner, less ECO_CLOCK_MARGIN percent, before and
+# after, and changes nothing for them: one size up for their leaf buffers,
+# which are the largest but one already, put 108 pins over the limit where 3
+# had been, because these leaf nets are bound by their wires.
 #
-# Environment: DB_IN, DB_OUT, SDC, LIB_FILES (slow corner), RC_SCRIPT,
-# RCX_RULES, SLEW_LIMIT_PS, ECO_SLEW_MARGIN, ECO_BUFFER, FILL_CELLS,
-# WORK_DIR, NUM_CORES, MIN_ROUTING_LAYER, MIN_CLK_ROUTING_LAYER,
-# MAX_ROUTING_LAYER, ROUTING_ADJUSTMENT.
+# Environment: DB_IN, DB_OUT, SDC, LIB_FILES (slow corner), TYPICAL_LIB_FILES,
+# RC_SCRIPT, RCX_RULES, SLEW_LIMIT_PS, ECO_SLEW_MARGIN, CLOCK_SLEW_LIMIT_PS,
+# ECO_CLOCK_MARGIN, ECO_BUFFER, FILL_CELLS, WORK_DIR,
+# NUM_CORES, MIN_ROUTING_LAYER, MIN_CLK_ROUTING_LAYER, MAX_ROUTING_LAYER,
+# ROUTING_ADJUSTMENT.
 
+define_corners slow typical
 foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(TYPICAL_LIB_FILES) {
+  read_liberty -corner typical $lib
 }
 read_db $::env(DB_IN)
 set ::clock_tree_built 1
@@ -28,18 +38,25 @@ set limit $::env(SLEW_LIMIT_PS)
 set aim [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 set block [ord::get_db_block]
 
+set clock_limit $::env(CLOCK_SLEW_LIMIT_PS)
+set clock_aim [expr {$clock_limit * (1.0 - $::env(ECO_CLOCK_MARGIN) / 100.0)}]
+
+# The kit has one set of extraction rules, so both corners take one SPEF
 proc extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $name
-  read_spef $name
+  read_spef -corner slow $name
+  read_spef -corner typical $name
 }
 
-# The pins whose slew is above the aim, from the report of violators
-proc slew_violators {aim} {
+# The pins whose slew is above the aim at a corner, from the report of
+# violators. The clock aim bounds clock paths, the data aim the rest.
+proc slew_violators {aim corner {clock_aim ""}} {
   set_max_transition $aim [current_design]
+  set_max_transition -clock_path [expr {$clock_aim != "" ? $clock_aim : $aim}] [all_clocks]
   sta::redirect_string_begin
-  report_check_types -max_slew -violators -digits 1
+  report_check_types -max_slew -violators -digits 1 -corner $corner
   set text [sta::redirect_string_end]
   set pins {}
   foreach line [split $text "\n"] {
@@ -56,7 +73,24 @@ proc slew_violators {aim} {
 extract $work/eco_before.spef
 set slack_before [sta::worst_slack_cmd max]
 utl::info FLW 979 "ECO: before the change, worst setup slack [format %.1f $slack_before] ps at SS."
-set pins [slew_violators $aim]
+
+# Clock leaf nets over the clock aim at the typical corner
+set clock_nets {}
+foreach pin_name [slew_violators $limit typical $clock_aim] {
+  # The limit holds at registers' and SRAMs' clock pins; the tree's own
+  # buffers and a forwarded clock port keep the data limit.
+  if {![regexp {/(CLK|clk)$} $pin_name] || [llength [get_pins -quiet $pin_name]] == 0} {
+    continue
+  }
+  set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin_name]]]]
+  if {[$net getSigType] == "CLOCK" && [lsearch -exact $clock_nets [$net getName]] < 0} {
+    lappend clock_nets [$net getName]
+    utl::info FLW 988 "ECO: clock pin $pin_name on [$net getName] above the aim at TT."
+  }
+}
+utl::info FLW 982 "ECO: [llength $clock_nets] clock leaf nets above [format %.1f $clock_aim] ps at TT, left as they are."
+
+set pins [slew_violators $aim slow]
 set nets {}
 foreach pin_name $pins {
   set net [get_nets -of_objects [get_pins $pin_name]]
@@ -119,13 +153,15 @@ foreach net_name $nets {
     }
   }
 }
+
+set resized {}
 utl::info FLW 974 "ECO: $count buffers inserted; [llength $touched] nets to route again."
 
 # PLACEMENT OF THE NEW BUFFERS ALONE
 set added {}
 set locked {}
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
+  if {![dict exists $before [$inst getName]] || [lsearch -exact $resized [$inst getName]] >= 0} {
     lappend added $inst
   } elseif {[$inst getPlacementStatus] == "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -163,12 +199,20 @@ check_placement
 
 # THE RESULT
 extract $work/eco_after.spef
-set left [slew_violators $limit]
-set near [slew_violators $aim]
-utl::info FLW 977 "ECO: after the change [llength $left] pins over $limit ps, [llength $near] above [format %.0f $aim] ps."
+set left [slew_violators $limit slow]
+set near [slew_violators $aim slow]
+utl::info FLW 977 "ECO: after the change [llength $left] pins over $limit ps, [llength $near] above [format %.0f $aim] ps at SS."
 if {[llength $left] > 0} {
   utl::error FLW 978 "ECO: [llength $left] pins are still over the slew limit: [lrange $left 0 4]"
 }
+set clock_left {}
+foreach pin_name [slew_violators 1000 typical $clock_limit] {
+  if {[regexp {/(CLK|clk)$} $pin_name] && [llength [get_pins -quiet $pin_name]] > 0} {
+    lappend clock_left $pin_name
+  }
+}
+utl::info FLW 986 "ECO: after the change [llength $clock_left] clock pins over $clock_limit ps at TT:\
+  [lrange $clock_left 0 4]"
 set_max_transition $limit [current_design]
 set slack_after [sta::worst_slack_cmd max]
 utl::info FLW 980 "ECO: after the change, worst setup slack [format %.1f $slack_after] ps at SS."
