@@ -17,6 +17,10 @@ foreach instance $::env(BLOCK_INSTANCES) {
   read_spef -path $instance $::env(BLOCK_SPEF)
 }
 
+# The port budgets count from the mean clock arrival at the registers, which
+# the constraints read only once the trees are built
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
