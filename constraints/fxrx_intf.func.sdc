@@ -13,6 +13,23 @@ set_clock_uncertainty -setup 53.4 [get_clocks clk_div2]
 set_clock_uncertainty -setup 106.7 [get_clocks clk_div4]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# The top's trees to the partition's clock pins part after the clock
+# generator, clk_core through the delay line and the divided clocks through
+# the dividers, and their derates leave up to 57 ps between clk_core and
+# clk_div2 at the pins at SS and 35 ps at FF (flat timing of the routed
+# top, runs/checks/09). The crossings between the three clocks here must
+# hold against that, so their hold checks carry 60 ps. The timing views are
+# written without it, since the top times its own trees.
+if {![info exists ::env(FXRX_TIMING_VIEW)]} {
+    foreach launch {clk_core clk_div2 clk_div4} {
+        foreach capture {clk_core clk_div2 clk_div4} {
+            if {$launch ne $capture} {
+                set_clock_uncertainty -hold 60 -from [get_clocks $launch] -to [get_clocks $capture]
+            }
+        }
+    }
+}
+
 # MODE
 # Functional mode, as the top's scan_mode gives it. The port is kept for the
 # top's wiring and reaches no logic here.

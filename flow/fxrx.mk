@@ -110,7 +110,7 @@ $(FXRX_DIR)/2_floorplan.def: $(FXRX_STAMPS)/floorplan $(FXRX_FLOORPLAN_DIR)/floo
 $(FXRX_STAMPS)/gplace: FORCE | $(FXRX_DIR)/2_floorplan.def
 	@$(STAMP) $@ --files $(FXRX_DIR)/2_floorplan.odb flow/fxrx/config.mk \
 	  flow/fxrx/global_place_post.tcl flow/fxrx/port_buffers.tcl flow/fxrx/scan_stitch.tcl \
-	  flow/common/scan.tcl --text "$(FXRX_SCAN_CHAINS)"
+	  flow/common/scan.tcl $(FXRX_INTF_LIB) $(FXRX_INTF_FAST_LIB) --text "$(FXRX_SCAN_CHAINS)"
 
 $(FXRX_DIR)/3_3_place_gp.def: $(FXRX_STAMPS)/gplace
 	$(FXRX_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -119,7 +119,7 @@ $(FXRX_DIR)/3_3_place_gp.def: $(FXRX_STAMPS)/gplace
 # DETAILED PLACEMENT AND TIMING REPAIR
 $(FXRX_STAMPS)/place: FORCE | $(FXRX_DIR)/3_3_place_gp.def
 	@$(STAMP) $@ --files $(FXRX_DIR)/3_3_place_gp.odb flow/fxrx/config.mk flow/fxrx/report_timing.tcl \
-	  flow/fxrx/repair_timing_pre.tcl
+	  flow/fxrx/repair_timing_pre.tcl $(FXRX_INTF_LIB) $(FXRX_INTF_FAST_LIB)
 
 $(FXRX_DIR)/3_place.def: $(FXRX_STAMPS)/place
 	$(FXRX_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
