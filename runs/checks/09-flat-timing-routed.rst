@@ -55,9 +55,46 @@ does not, and the hold misses are real:
   differences follow from the budget's reference, not from the layout alone,
   and are listed with the others.
 
-Open: the partitions must be built for the pin skew that the top gives them
-(a clock latency between ``clk_core`` and ``clk_div2`` at the partition pins
-in the partition's constraints, so that its hold repair covers the
-crossing), or the top's tree must keep the two pins within the partition's
-hold margin at both corners. Neither is done; the design is not signed off
-while flat hold fails.
+What followed
+-------------
+
+The partition's constraints now give the hold checks between its three
+clocks 60 ps of uncertainty (commit c0eb19a), outside its timing views, and
+both levels were rebuilt: the partition took 1,896 hold buffers at placement
+and reached 61% utilization; the top was placed, clocked, routed and taken
+through its ECO stage again on the new views.
+
+Third run, rebuilt levels
+-------------------------
+
+On the top's sign-off timing run ``build/signoff/fxrx-timing2`` and the
+partition's ``build/signoff/intf-timing2`` (both of commit c0eb19a's
+layouts), 00:55:
+
+.. code-block:: text
+
+   mode   corner clock       setup WNS          TNS   fail   hold WNS          TNS   fail
+   func   SS     clk_core         -0.0         -0.0      3       -8.8         -8.8      1
+   func   SS     clk_div2         57.4          0.0      0       31.9          0.0      0
+   func   FF     clk_core        183.4          0.0      0       -3.3         -5.4      2
+   func   FF     clk_div2        223.2          0.0      0        9.3          0.0      0
+   func   FF     clk_div4        176.9          0.0      0       12.1          0.0      0
+   mode   corner   flat setup    flat hold         fxrx setup          fxrx hold    fxrx_intf setup     fxrx_intf hold
+   func   SS             -0.0         -8.8                0.0               29.5               32.5               28.4
+   func   FF            176.9         -3.3              174.9               10.0              204.2                7.9
+   shift  SS           1480.7         28.3             1479.5               29.5             4371.2               28.4
+   shift  FF           1568.4          9.3             1565.4               10.0             4544.6                9.3
+   FAIL func SS clk_core: -0.0 ps, ing0_data[361] to u_intf0/current_data[361]$_DFF_P_/D
+   FAIL func SS clk_core: -8.8 ps, u_xbar.g_column[3].u_column.egress[291]$_DFF_P_/QN to egr11_data[87]
+   FAIL func FF clk_core: -3.3 ps, u_xbar.g_column[3].u_column.egress[291]$_DFF_P_/QN to egr11_data[87]
+   flat_compare: 3 clocks with negative slack in flat timing
+
+Every register-to-register path of both levels now meets setup and hold in
+flat timing; clk_div2 holds by +9.3 ps at FF where it missed by 17.9 ps.
+What remains are three port paths (one ingress setup at -0.05 ps, one
+egress hold at -8.8 ps SS and -3.3 ps FF), where flat timing takes each
+port budget's reference from the mean clock arrival over the partitions'
+registers as well as the top's (see above). In the top's own sign-off the
+same ports pass (hold +10.0 ps at FF). They stay open: either the flat run
+takes the reference from the top's registers alone, which the constraint
+helper cannot be told, or the ports get the margin under both references.
