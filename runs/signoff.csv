@@ -4,15 +4,15 @@ fxrx_intf,bench_latency_spread_cycles,0
 fxrx_intf,bench_payload_bits_per_cycle,1599.04
 fxrx_intf,bench_traffic_end_ns,30000.2
 fxrx_intf,bench_traffic_start_ns,18179.2
-fxrx_intf,cell_area_um2,4176.69
+fxrx_intf,cell_area_um2,4407.39
 fxrx_intf,core_area_um2,7321.55
 fxrx_intf,die_area_um2,7719.53
 fxrx_intf,excepted_endpoints,0
 fxrx_intf,exceptions,4
-fxrx_intf,hold_slack_ns,0.008389
+fxrx_intf,hold_slack_ns,0.007885
 fxrx_intf,period_ns,0.8889
-fxrx_intf,power_mw,20.2305
-fxrx_intf,setup_slack_ns,0.025317
+fxrx_intf,power_mw,21.0259
+fxrx_intf,setup_slack_ns,0.032468
 fxrx_intf,synth_cells,22722
 fxrx_intf,timed_endpoints,21960
-fxrx_intf,wire_length_um,198622
+fxrx_intf,wire_length_um,206568
