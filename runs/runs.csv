@@ -32,3 +32,13 @@ fxrx/09-route,fxrx,final,728fbae + working tree,0.0,0.0,0.7,470,0,8070,62259,"cu
 fxrx/09-route,fxrx,sign-off timing,728fbae + working tree,0.0,,,,0,8070,62259,"slack PASS 42 of 42; electrical FAIL: 17 pins over slew on scan_mode nets (0.62 ns); clocks not finished"
 fxrx/10-signoff-whole,fxrx,sign-off whole,9cd261a layout,0.0,0.0,7.1,,,,,"earlier layout: crossings unlisted, power and ir workload race, equiv macros (scan_in), rtl (layout older than RTL), gatesim (RTL assertions from random start); drc and mutants unfinished"
 fxrx/10-signoff-timing,fxrx,sign-off timing,44bd5f4,0.0,0.0,9.8,,,,,"current RTL, scan_mode repaired: slack 42/42 PASS; electrical 2 pins at 0.333 ns over 0.32"
+fxrx/11-gatesim,fxrx,sign-off gatesim,96e733b,,,,,,,,"24 of 24 runs on both netlists from random starts and all ones, after the assertion guard and the generator's delay model"
+checks/08-scan-shift-fxrx-routed,fxrx,scan shift,774bc32 layout,,,,,,,,"all 8 chains shift on the routed netlists; first run found restart_count on chain 7"
+fxrx/12-eco-and-rebuild,fxrx,ECO stage,da68a06,0.0,,,,0,,,"38 pins on 20 nets buffered; 0 pins over 320 ps after; setup unchanged"
+fxrx/12-eco-and-rebuild,fxrx,sign-off timing,da68a06 layout,0.0,,3.8,,0,,,"slack 42/42, electrical 13/13; clocks: 3 pins 60.139 ps over 60 at TT"
+fxrx/12-eco-and-rebuild,fxrx,sign-off whole (stopped),da68a06 layout,0.0,0.0,3.8,,,,,"19 checks pass; IR 2.58% VDD at the partitions' single feed node; stopped for the partition rebuild"
+fxrx_intf/08-signoff-whole,fxrx_intf,sign-off whole,5e8c53b,32.5,0.0,7.9,0,0,4407.4,31257,"SIGNOFF PASS, 26 checks; 21.03 mW; IR 0.35%; 60 ps hold between clocks; utilization 60.6%"
+fxrx/12-eco-and-rebuild,fxrx,sign-off timing,c0eb19a layout,0.0,,10.0,,0,7926.4,58640,"rebuilt on the budgeted partition; slack 42/42, electrical 13/13; R5 words 41.2-43.0 ps, beats 24.5-31.9 ps"
+checks/09-flat-timing-routed,fxrx,flat timing,c0eb19a layouts,-0.05,,-8.8,,,,,"register paths met at both levels; three port paths open (budget reference)"
+checks/10-routed-top-checks,fxrx,clock report,c0eb19a layouts,,,,,,,,"clk_core tree 107.2 ps SS; insertion 558.3 ps; crossings 75.4 ps SS; SLVT 18.5%"
+checks/11-reset-xcheck-fxrx-routed,fxrx,reset check,c0eb19a layouts,,,,,,,,"35 control outputs known after reset on the routed netlists"

@@ -77,3 +77,42 @@ times with new random interface skews and member offsets.
 The script was seen to fail on a copy of a log with the third relock's
 latency raised to 13 cycles (``latency 13 cycles over the limit of 12;
 latency changes over the relocks``) and on a pattern that matches no log.
+
+Rebuilt layouts (commit c0eb19a)
+--------------------------------
+
+The same checks on the partition with its hold budget between clocks and the
+top rebuilt on its views (``build/signoff/fxrx-timing2`` and
+``build/signoff/intf-timing2``):
+
+.. code-block:: text
+
+   clock      corner  sinks   min ps   max ps  skew ps  verdict
+   clk_core   SS      20293     78.5    558.3    479.8  skew over 100
+   clk_core   FF      20293     39.6    340.1    300.4  skew over 100
+   clk_div2   SS       3228    511.5    535.9     24.4  ok
+   clk_div2   FF       3228    299.6    315.8     16.2  ok
+   clk_div4   SS       1415    492.1    539.1     47.0  ok
+   clk_div4   FF       1415    285.8    309.2     23.4  ok
+   FAIL clk_core to clk_div2, u_clkgen to u_sync_div2: difference 432.9 over 100
+   FAIL clk_core to clk_div4, u_clkgen to u_sync_div4: difference 420.3 over 100
+
+* Insertion delay now stays under the limits: 558.3 ps on clk_core and
+  539.1 ps on the divided clocks at SS.
+* Without the generator's registers at the port, the clk_core tree spans
+  451.1 ps (``u_deskew.crossbar_map``, the top's earliest) to 558.3 ps
+  (``u_intf2/u_rotate.middle_data[193]``) at SS, 107.2 ps, over the 100 ps
+  limit; 66.5 ps at FF. The 16 SRAM clock pins arrive at 468.4 to 509.1 ps.
+* Crossings other than the generator's clear path: 75.4 ps at SS and
+  39.5 ps at FF at most.
+
+.. code-block:: text
+
+   level        copies    cells     LVT     RVT    SLVT  SLVT %   cell um2  macro um2   core um2  util %
+   fxrx              1    58640    8242   35094   15304    26.1     7926.4    55775.7   121989.3    52.2
+   fxrx_intf         4    31257    4295   22304    4658    14.9     4433.4        0.0     7321.6    60.6
+   all levels            183668   25422  124310   33936    18.5    25660.0    24897.6   121989.3    41.4
+   SLVT share of all levels 18.5% (limit 35%)
+
+The scan shift of the rebuilt routed netlists passes all eight chains again
+(``make scan-shift-fxrx`` on both ``6_final.odb``, 01:26).
