@@ -552,6 +552,13 @@ clocks, from the clock port to the register pins inside the partitions. We
 plan 120 ps in the generator, 200 ps in the top's tree to a partition pin and
 200 ps inside the partition.
 
+The top's trees to a partition's three clock pins part after the generator,
+so their on-chip variation leaves up to about 57 ps between clk_core and a
+divided clock at the pins at SS (35 ps at FF). The partition times the hold
+checks between its clocks with 60 ps of uncertainty for that, in its own
+constraints and not in its timing views; flat timing of both levels checks
+the budget.
+
 Floorplan
 ---------
 
@@ -610,8 +617,10 @@ reset.
 Test
 ----
 
-Every register but the reset synchronizer flops and the divider registers is
-a scan flop. The partition
+Every register but the reset synchronizer flops and the clock generator's
+registers on clk_core at the port (dividers, ``divided_held``,
+``restart_count``) is a scan flop, since the tester holds clk_core low while
+it shifts. The partition
 has eight chains. Top chain ``i`` runs from ``scan_in[i]`` through a top segment
 and chain ``i`` of the four partitions, in band order, to ``scan_out[i]``, with
 lockup latches where clock trees meet. Clock gates sit behind
