@@ -42,3 +42,4 @@ fxrx/12-eco-and-rebuild,fxrx,sign-off timing,c0eb19a layout,0.0,,10.0,,0,7926.4,
 checks/09-flat-timing-routed,fxrx,flat timing,c0eb19a layouts,-0.05,,-8.8,,,,,"register paths met at both levels; three port paths open (budget reference)"
 checks/10-routed-top-checks,fxrx,clock report,c0eb19a layouts,,,,,,,,"clk_core tree 107.2 ps SS; insertion 558.3 ps; crossings 75.4 ps SS; SLVT 18.5%"
 checks/11-reset-xcheck-fxrx-routed,fxrx,reset check,c0eb19a layouts,,,,,,,,"35 control outputs known after reset on the routed netlists"
+fxrx/13-signoff-whole,fxrx,sign-off whole,d9c777f pending; c0eb19a layout,0.0,0.0,10.0,0,0,7543.3,58640,"SIGNOFF OPEN, 27 pass; open: ir (tool: single feed node, 2.77%), clocks (19 pins at up to 61.318 ps TT); 227.15 mW; latency 9 over relocks"
