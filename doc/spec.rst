@@ -22,7 +22,11 @@ top        fxrx         1, with 16 SRAMs                       M1 to M7
 =========  ===========  =====================================  ==================
 
 M8 and M9 carry power at the top. The partition is planned at 23,000 cells with
-``CORR_OFFSETS`` at 40, and the top at 17,000 cells of its own logic.
+``CORR_OFFSETS`` at 40. The top's own logic was first estimated at 17,000 cells
+and is planned at about 19,900, because the crossbar alone holds 3,264 egress
+and hold registers with their selections. The locked cell counts (46,000 and
+34,000) are ceilings at twice each level's estimate, since synthesis settings
+alone move a count by half. The README compares the counts with the estimates.
 ``CORR_OFFSETS`` is a parameter of ``fxrx_intf`` that is never overridden at
 its instances.
 
