@@ -3,67 +3,154 @@
 set -u
 cd "$(dirname "$0")/.."
 
-JOBS=${JOBS:-8}
-MUTANT_JOBS=${MUTANT_JOBS:-12}
-passed=0
-failed=0
-failures=()
+# THREADS
+# Steps run side by side, each on a fixed thread count, and a step starts only
+# while the running ones leave it room within CI_THREADS (15 on the CI machine).
+# The mutants are the longest step, so they take 8 from the start. The
+# partition's placement takes 4 and the top's synthesis 3 beside them. The
+# partition's views, the top's placement and both early runs follow on the
+# flow's 4 and 3, and the function, lock and model steps fill what is left.
+CI_THREADS=${CI_THREADS:-15}
+MUTANT_JOBS=${MUTANT_JOBS:-8}
+PARTITION_JOBS=${PARTITION_JOBS:-4}
+TOP_JOBS=${TOP_JOBS:-3}
+FUNCTION_JOBS=${FUNCTION_JOBS:-3}
+EARLY_JOBS=${EARLY_JOBS:-2}
+EQUIVALENCE_JOBS=${EQUIVALENCE_JOBS:-2}
+LOG_DIR=build/ci
+TAIL_LINES=${TAIL_LINES:-40}
 
-step() {
-    local name=$1
-    shift
-    echo "=== $name: $*"
-    local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: PASS ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== $name: FAIL ($((SECONDS - start)) s)"
-    fi
-}
-
+# STEP COMMANDS
+# Each step writes to its own log, STEP_LOG, so the verdict is its last line.
 # A run passes on SIGNOFF PARTIAL, or OPEN where only pending items fail.
 signoff_only() {
     local config=$1 checks=$2 out=$3 jobs=$4
-    shift 4
-    signoff run "$config" --only "$checks" --out "$out" -j "$jobs" "$@" | tee "$out.log"
-    [ "${PIPESTATUS[0]}" -eq 0 ] || return 1
-    tail -n 1 "$out.log" | grep -Eq '^SIGNOFF (PARTIAL|PASS|OPEN)'
+    signoff run "$config" --only "$checks" --out "$out" -j "$jobs" || return 1
+    tail -n 1 "$STEP_LOG" | grep -Eq '^SIGNOFF (PARTIAL|PASS|OPEN)'
 }
 
 early() {
-    local config=$1 database=$2 out=$3
-    signoff run "$config" --early "$database" --out "$out" -j "$JOBS" | tee "$out.log"
-    [ "${PIPESTATUS[0]}" -eq 0 ] || return 1
-    tail -n 1 "$out.log" | grep -Eq '^SIGNOFF (PARTIAL|OPEN)'
+    local config=$1 database=$2 out=$3 jobs=$4
+    test -f "$database" || { echo "early: $database is missing"; return 1; }
+    signoff run "$config" --early "$database" --out "$out" -j "$jobs" || return 1
+    tail -n 1 "$STEP_LOG" | grep -Eq '^SIGNOFF (PARTIAL|OPEN)'
 }
 
-mkdir -p build/ci
+# STEPS
+# name, threads, steps it needs, command; listed in the order they are started
+# when threads are free.
+names=()
+declare -A threads needs command state started seconds pids
+add() {
+    local name=$1
+    names+=("$name")
+    threads[$name]=$2
+    needs[$name]=$3
+    shift 3
+    command[$name]="$*"
+    state[$name]=waiting
+}
 
-# FUNCTION
-step lock signoff lock
-step function-fxrx signoff_only signoff/fxrx.toml lock,design,bench,coverage build/ci/function-fxrx "$JOBS"
-step function-fxrx_intf signoff_only signoff/fxrx_intf.toml lock,design,bench build/ci/function-fxrx_intf "$JOBS"
-step mutants-fxrx signoff_only signoff/fxrx.toml mutants build/ci/mutants-fxrx "$MUTANT_JOBS"
-step model python3 -m pytest -q tests
+add mutants-fxrx "$MUTANT_JOBS" "" \
+    signoff_only signoff/fxrx.toml mutants "$LOG_DIR/mutants-fxrx" "$MUTANT_JOBS"
 
-# PARTITION FLOW THROUGH PLACEMENT
-step partition-place make ci-partition NUM_CORES="$JOBS"
-step partition-equivalence make fxrx_intf-equiv-place NUM_CORES="$JOBS"
-step partition-views make fxrx_intf-views NUM_CORES="$JOBS"
+# Partition flow through placement, with its constraint and floorplan checks
+add partition-place "$PARTITION_JOBS" "" make ci-partition NUM_CORES="$PARTITION_JOBS"
+add top-synthesis "$TOP_JOBS" "" make fxrx-synth NUM_CORES="$TOP_JOBS"
+add partition-views "$PARTITION_JOBS" "partition-place" make fxrx_intf-views NUM_CORES="$PARTITION_JOBS"
 
-# EARLY SIGN-OFF
-step early-fxrx_intf early signoff/fxrx_intf.toml build/fxrx_intf/3_place.def build/ci/early-fxrx_intf
-# The top's constraints name scan flops, so its early run needs the placed
-# top with its chains stitched.
-step top-place make fxrx-place NUM_CORES="$JOBS"
-step early-fxrx early signoff/fxrx.toml build/fxrx/3_place.def build/ci/early-fxrx
+# The top's constraints name scan flops, which synthesis does not map, so its
+# early run needs the placed top with its chains stitched. The synthesis stamp
+# holds the thread count, so both top steps take the same one.
+add top-place "$TOP_JOBS" "top-synthesis partition-views" make fxrx-place NUM_CORES="$TOP_JOBS"
+add early-fxrx "$TOP_JOBS" "top-place" \
+    early signoff/fxrx.toml build/fxrx/3_place.def "$LOG_DIR/early-fxrx" "$TOP_JOBS"
+add early-fxrx_intf "$EARLY_JOBS" "partition-place" \
+    early signoff/fxrx_intf.toml build/fxrx_intf/3_place.def "$LOG_DIR/early-fxrx_intf" "$EARLY_JOBS"
+add partition-equivalence "$EQUIVALENCE_JOBS" "partition-place" \
+    make fxrx_intf-equiv-place NUM_CORES="$EQUIVALENCE_JOBS"
 
-echo
-for name in "${failures[@]}"; do
-    echo "failed: $name"
+# Function
+add function-fxrx "$FUNCTION_JOBS" "" \
+    signoff_only signoff/fxrx.toml lock,design,bench,coverage "$LOG_DIR/function-fxrx" "$FUNCTION_JOBS"
+add function-fxrx_intf "$FUNCTION_JOBS" "" \
+    signoff_only signoff/fxrx_intf.toml lock,design,bench "$LOG_DIR/function-fxrx_intf" "$FUNCTION_JOBS"
+add lock 1 "" signoff lock
+add model 1 "" python3 -m pytest -q tests
+
+# SCHEDULER
+passed=0
+failed=0
+free=$CI_THREADS
+running=0
+begin=$SECONDS
+mkdir -p "$LOG_DIR"
+
+finish() {
+    local name=$1 verdict=$2 note=${3:-}
+    state[$name]=$verdict
+    seconds[$name]=$((SECONDS - ${started[$name]:-$SECONDS}))
+    echo "=== $name: $verdict (${seconds[$name]} s)$note"
+    if [ "$verdict" = PASS ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        if [ -f "$LOG_DIR/$name.log" ]; then
+            echo "--- last lines of $LOG_DIR/$name.log"
+            tail -n "$TAIL_LINES" "$LOG_DIR/$name.log" | sed 's/^/    /'
+        fi
+    fi
+}
+
+while :; do
+    for name in "${names[@]}"; do
+        [ "${state[$name]}" = waiting ] || continue
+        ready=1
+        for need in ${needs[$name]}; do
+            case ${state[$need]} in
+                PASS) ;;
+                FAIL) ready=0; finish "$name" FAIL ", not run: $need failed"; break ;;
+                *) ready=0 ;;
+            esac
+        done
+        [ "$ready" -eq 1 ] && [ "${threads[$name]}" -le "$free" ] || continue
+        free=$((free - threads[$name]))
+        running=$((running + 1))
+        state[$name]=running
+        started[$name]=$SECONDS
+        echo "--- $name: started, ${threads[$name]} threads, at $((SECONDS - begin)) s"
+        (
+            export STEP_LOG=$LOG_DIR/$name.log
+            echo "$ ${command[$name]}"
+            eval "${command[$name]}"
+        ) > "$LOG_DIR/$name.log" 2>&1 < /dev/null &
+        pids[$!]=$name
+    done
+    [ "$running" -eq 0 ] && break
+
+    wait -n -p done_pid
+    status=$?
+    name=${pids[$done_pid]}
+    unset "pids[$done_pid]"
+    free=$((free + threads[$name]))
+    running=$((running - 1))
+    if [ "$status" -eq 0 ]; then
+        finish "$name" PASS
+    else
+        finish "$name" FAIL
+    fi
 done
+
+# A step that never found room fails too
+for name in "${names[@]}"; do
+    [ "${state[$name]}" = waiting ] && finish "$name" FAIL ", not run: needs ${threads[$name]} threads"
+done
+
+# SUMMARY
+echo
+for name in "${names[@]}"; do
+    printf '%-22s %-4s %5s s\n' "$name" "${state[$name]}" "${seconds[$name]}"
+done
+echo "all steps in $((SECONDS - begin)) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
