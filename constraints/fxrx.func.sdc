@@ -77,8 +77,9 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clo
 
 # In functional mode each chain ends on a register of the southern partition
 # (chain 0 on a clk_div2 one), whose state nothing outside samples. scan_out
-# keeps a check with 400 ps outside and a 200 ps hold allowance, because hold
-# buffers for a 0 ps bound left no room for the egress budget.
+# keeps a check with 400 ps outside and a 200 ps hold allowance. The allowance
+# was set on the first routed layout, where hold buffers for a 0 ps bound made
+# scan_out[0] miss setup, and no receiver stands behind it.
 set_output_delay {*}$outside -max 400 [get_ports scan_out*]
 set_output_delay {*}$outside -min 200 [get_ports scan_out*]
 

@@ -41,7 +41,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_scan]
 
 # scan chains
-# The tester drives scan_in and strobes scan_out 3 ns from the clk_scan edge.
+# The tester drives scan_in within 3 ns after its clk_scan edge and strobes
+# scan_out in the last 3 ns before the next one.
 set_input_delay {*}$outside -max 3000 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 3000 [get_ports scan_out*]
@@ -59,9 +60,9 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 3000 $outputs
 
 # The OAM and ring outputs leave registers on the divided and ring trees,
-# which clk_scan reaches up to 300 ps before the clk_core registers that the
-# mean arrival counts from. The tester masks these outputs while it shifts,
-# so their hold bound allows that lead.
+# which clk_scan reached up to 300 ps before the clk_core registers on the
+# first routed layout. The tester masks these outputs while it shifts, so
+# their hold bound allows that lead.
 set_output_delay {*}$outside -min 300 $outputs
 
 # FUNCTIONAL PATHS

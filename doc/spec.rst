@@ -630,6 +630,82 @@ and chain ``i`` of the four partitions, in band order, to ``scan_out[i]``, with
 lockup latches where clock trees meet. Clock gates sit behind
 ``fxrx_clock_gate``, whose test enable is ``scan_en``.
 
+Port budgets
+------------
+
+The functional budgets are the specification's, and :doc:`integration` lists
+them by port. Each counts from the mean arrival of its clock at the level's own
+registers, except the OAM port's, which counts from ``clk_oam`` at its pin.
+The scan ports, and every port in ``shift``, have no figure from outside, so
+we derive theirs from the tester and from the top's lockup latches. Arrivals
+and slacks below are those of the top's layout in sign-off run fxrx/13.
+
+Shift timing at the tester
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tester runs clk_scan at 10 ns, rising at 0 and falling at 5 ns at the pin,
+and holds ``scan_mode`` and ``scan_en`` high while it shifts. We give it the
+first 3.0 ns after its edge to drive ``scan_in`` and the last 3.0 ns before its
+next edge to strobe ``scan_out``. That leaves the block 6.7 ns for each port
+path after 0.3 ns of setup uncertainty, and the layout uses less than 1 ns of
+it.
+
+The budgets count from the mean clk_scan arrival at the top's registers,
+0.27 ns at FF and 0.43 ns at SS, so the tester sees these windows at the pins:
+
+==============  ===================================  =============================================
+port            after the clk_scan edge at the pin   bound
+==============  ===================================  =============================================
+``scan_in``     may change from 0.43 to 3.27 ns      minimum 0 at SS, maximum 3.0 ns at FF
+``scan_out``    stable from 7.13 ns to 0.28 ns       maximum 3.0 ns and 0.3 ns uncertainty at SS,
+                after the next edge                  minimum 0 and 10 ps uncertainty at FF
+==============  ===================================  =============================================
+
+A tester that drives at 1.5 ns and strobes at 8.5 ns keeps more than 1 ns from
+each bound.
+
+While it shifts, the tester holds the functional inputs and masks the
+functional outputs and ``clk_oam``. Nothing samples them, and they take the
+scan ports' figures so that every port keeps a check. The outputs may change
+0.3 ns before the mean arrival. That allowance was sized on the first routed
+layout (run fxrx/09), where clk_scan reached the OAM and ring trees up to
+300 ps before the clk_core registers. On the current layout only ``ring_out``
+needs it, by 1 ps at FF. Even a tester that compared these outputs with a
+strobe at 9.9 ns would accept up to 0.36 ns.
+
+Scan ports in functional mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``func`` nothing samples ``scan_out``, and ``scan_in`` reaches only
+deselected test inputs. ``scan_in`` takes the ingress figure of 400 ps.
+``scan_out`` keeps 400 ps and may change 200 ps before the clk_core mean
+arrival. Both ``scan_out`` figures were set on the layout of run fxrx/09, where
+a hold bound of 0 loaded the end of chain 0 with hold buffers until it missed
+setup, and no receiver stands behind them. The current layout meets a bound
+of 0 with 106 ps to spare at FF.
+
+Scan pins of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lockup latches at the top (``scan_entry_*``) drive every partition
+``scan_in`` and sample every partition ``scan_out`` except those of
+``u_intf3``, which reach the top's ``scan_out`` ports through one buffer. The
+latches sit on the clk_core tree and are transparent while the clock is low,
+so they pass a bit at the falling edge and hold it until then.
+
+* In ``shift``, ``scan_out`` takes the tester's 3.0 ns, which binds the chain
+  ends in ``u_intf3``. The latches need the bit only by the falling edge, and
+  they close 70 to 100 ps before the partition's mean arrival, so a hold bound
+  of 0 is safe.
+* In ``shift``, ``scan_in`` takes 3.0 ns and 0, but the latch changes it 5.07
+  to 5.13 ns after the partition's mean arrival, about 2.1 ns later than the
+  figure. Flat timing of both levels times the real path, with 4.3 ns of slack
+  at SS.
+* In ``func``, both take 450 ps and 0, about half a clk_core period, when the
+  latches open. The latch output reaches ``scan_in`` 454 to 461 ps after the
+  partition's mean arrival, slightly later than the figure, and flat timing
+  again times the real path (29 ps of slack at SS).
+
 Port electrical assumptions
 ---------------------------
 
