@@ -66,11 +66,12 @@ set_output_delay {*}$outside -max 3000 $outputs
 set_output_delay {*}$outside -min 300 $outputs
 
 # FUNCTIONAL PATHS
-# scan_en holds every scan flop on its scan input and the SRAMs stay outside
-# the chains, so nothing that reaches a scan flop's data input or an SRAM
-# input from a register or an SRAM is captured while shifting. Those hold
-# checks are dropped, because in this mode the divided and ring trees run 100
-# to 300 ps ahead of the clk_core tree. The chains themselves, through scan
+# scan_en holds every scan flop on its scan input, so nothing that reaches a
+# scan flop's data input from a register or an SRAM is captured while
+# shifting. The SRAMs are on no chain: they may write while the chains shift,
+# but their contents are no part of the scan state. Those hold checks are
+# dropped, because in this mode the divided and ring trees run 100 to 300 ps
+# ahead of the clk_core tree. The chains themselves, through scan
 # inputs and lockup latches, keep their hold checks, and so do the paths from
 # the ports, which the tester's budgets above bound. The scan shift check
 # (make scan-shift-fxrx) proves from the netlist that every scan flop's SE pin

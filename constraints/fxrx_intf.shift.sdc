@@ -7,7 +7,8 @@ set_clock_uncertainty -setup 300 [get_clocks clk_scan]
 set_clock_uncertainty -hold 10 [get_clocks clk_scan]
 
 # MODE
-# Shift mode: scan_en selects the chain input of every scan flop.
+# Shift mode: scan_en selects the chain input of every scan flop. scan_mode
+# reaches no logic here and is set as the top sets it.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
