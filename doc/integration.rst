@@ -1,64 +1,393 @@
 Integration notes
 =================
 
-Shanxite-FXRX is delivered as one hardened top, ``fxrx``, that holds four
+Shanxite-FXRX is delivered as one hardened top, ``fxrx``, which holds four
 copies of one hardened partition, ``fxrx_intf``, and sixteen
 ``fakeram7_64x256`` SRAMs. Chip integration places the top as a macro on the
-host side of the DSP, between the FEC decoders on its west edge and the
-deframers on its east edge.
+host side of the DSP, with the FEC decoders abutting its west edge and the
+deframers across a channel on its east edge.
 
-Hand-off views
---------------
+Figures below come from the whole sign-off runs of record fxrx/13 (top) and
+fxrx_intf/08 (partition), whose values stand in ``runs/signoff.csv``, unless a
+line names another record. Figures that rest on the SRAM's typical-only view
+are estimates. The block is not signed off, and the open items are listed at
+the end.
 
-``make handoff`` writes the views of both levels under ``build/handoff/``.
+Block
+-----
 
-============  ===============================  ==========================================
-view          files                            use
-============  ===============================  ==========================================
-GDS           ``fxrx.gds``, ``fxrx_intf.gds``  streamed layout, partitions merged at the top
-LEF           ``fxrx.lef``, ``fxrx_intf.lef``  abstract for placement and routing
-Liberty       ``fxrx_<corner>.lib``            timing model per corner (SS, TT, FF)
-netlist       ``fxrx.v``, ``fxrx_intf.v``      final netlists with scan
-SPEF          ``fxrx_<corner>.spef``           extracted parasitics per corner
-SDC           ``constraints/*.sdc``            constraints for ``func`` and ``shift``
-============  ===============================  ==========================================
+=========  ===================  ==============  =============  ================
+level      size um              signal layers   pin layers     supply layers
+=========  ===================  ==============  =============  ================
+top        412.83 x 302.94      M1 to M7        M4, M5         M8, M9 (pins M9)
+partition  124.308 x 62.1       M1 to M6        M4, M5         pins M6
+=========  ===================  ==============  =============  ================
 
-Clocks and resets
------------------
+The top uses M1 to M7 for signals and M8 and M9 for its supply grid, so the
+chip routes no signals over it and meets its grid on the M9 straps.
 
-* ``clk_core`` enters at the middle of the north edge. It must come from the
-  host-side PLL that also clocks the FEC decoders and the deframers, since the
-  ingress and egress ports are timed against it.
-* ``clk_ring`` is asynchronous to ``clk_core``. ``clk_scan`` is used only in
-  shift mode.
-* ``clk_oam`` is an output. The OAM processor must run on it, and the OAM
-  port budgets count from this pin.
-* The three resets are asynchronous at the ports. The divided clocks stop only
-  while ``rst_core_n`` and ``rst_oam_n`` are both low, so the chip can reset
-  either domain alone.
-* ``scan_mode`` is static. It may change only while all three resets are
-  asserted.
+Pin map
+-------
+
+Positions are the pin centres along the edge, in um from the south-west
+corner of the die, taken from the routed top's DEF (``scripts/pin_map.py``).
+West and east pins are on M4, north and south pins on M5.
+
+=====  ===========================================  =====================
+edge   pins                                         position um
+=====  ===========================================  =====================
+north  ``ring_in[15:0]``                            x 178.0 to 201.0
+north  ``clk_ring``, ``rst_ring_n``, ``clk_scan``,  x 202.6 to 210.3
+       ``rst_core_n``, ``clk_core`` (208.7),
+       ``rst_oam_n``
+north  ``ring_out[15:0]``                           x 211.8 to 234.8
+west   ``ing0_*`` (403 pins)                        y 232.3 to 282.1
+west   ``ing1_*``                                   y 159.9 to 209.8
+west   ``ing2_*``                                   y 87.6 to 137.4
+west   ``ing3_*``                                   y 15.2 to 65.1
+east   ``egr0*`` to ``egr3*`` (102 pins each)       y 230.7 to 289.3
+east   ``egr4*`` to ``egr7*``                       y 158.4 to 217.0
+east   ``egr8*`` to ``egr11*``                      y 86.0 to 144.6
+east   ``egr12*`` to ``egr15*``                     y 13.6 to 72.3
+south  ``scan_mode``, ``scan_en``                   x 63.0, 65.1
+south  ``scan_in[7:0]``, ``scan_out[7:0]``          x 67.1 to 81.6, 83.6 to 98.1
+south  ``oam_data[63:0]``                           x 167.8 to 237.3
+south  ``oam_instance[3:0]``, ``oam_valid``,        x 238.4 to 245.1
+       ``clk_oam``, ``oam_ready``
+=====  ===========================================  =====================
+
+Within an ingress group the flags ``fec_lock`` and ``fec_err`` lie at the
+south end, then ``data[0]`` to ``data[399]`` northwards, then ``valid``.
+Within an egress group the streams run from north to south in falling order
+(``egr0*`` northmost), each with ``data[0]`` northmost and ``sof`` and
+``valid`` south of its data.
+
+``VDD`` and ``VSS`` each have 19 straps on M9, 1.6 um wide, over the whole
+height of the die at a pitch of 21.6 um. The two nets alternate, ``VSS`` at
+x = 7.56 + 21.6 n um and ``VDD`` at x = 11.16 + 21.6 n um.
+
+Clocks
+------
+
+========  =====  ================================  =========================================
+clock     dir    source                            requirement
+========  =====  ================================  =========================================
+clk_core  in     host-side PLL                     the PLL that also clocks the FEC decoders
+                                                   and the deframers, at 1.125 GHz
+clk_ring  in     register ring                     200 MHz, asynchronous to all others
+clk_scan  in     tester                            100 MHz, shift mode only
+clk_oam   out    clk_div4 of the block             the OAM processor must run on this clock
+========  =====  ================================  =========================================
+
+* ``clk_core`` must come from the host-side PLL, because the ingress and egress
+  ports are synchronous to it, with no crossing at the edge.
+* The port budgets count from the mean arrival of the clock at the block's
+  port registers, which lies this far after the clock pin:
+
+  ==========  ========  ========  ========
+  clock       SS ns     TT ns     FF ns
+  ==========  ========  ========  ========
+  clk_core    0.440     0.329     0.270
+  clk_div2    0.479     0.351     0.281
+  clk_div4    0.471     0.342     0.273
+  clk_ring    0.201     0.155     0.130
+  clk_scan    0.429     0.324     0.266
+  ==========  ========  ========  ========
+
+  The chip's clock tree must therefore reach ``clk_core`` at the block that
+  much earlier than it reaches the decoder and deframer registers that the
+  ports exchange data with.
+* ``clk_oam`` is clk_div4 forwarded through a clock gate to the south edge. It
+  leaves the pin 0.63 to 0.72 ns after the ``clk_core`` edge at SS and 0.37 to
+  0.42 ns at FF (timing of the layout of record fxrx/13). The OAM port's
+  budgets count from this pin, so the processor's own clock insertion from
+  the pin comes out of its 1.4 ns.
+* ``clk_oam`` is low while ``rst_core_n`` and ``rst_oam_n`` are both asserted
+  and for eight ``clk_core`` cycles after the dividers restart. A reset of one
+  domain alone leaves it running.
+
+Resets
+------
+
+The three resets are asynchronous and active low at the pins. Each reaches
+only reset synchronizers, and the logic leaves reset within five edges of its
+own clock after the pin is released, so its clock must run during the
+release. ``scan_mode`` is static and may change only while all three resets
+are asserted.
+
+==============  ========================================================================
+reset alone     seen at the ports
+==============  ========================================================================
+``rst_core_n``  Every egress stream carries gaps within five ``clk_core`` edges.
+                Ingress beats are dropped. Ring requests get error responses, and
+                the registers return to their reset values. OAM words already
+                handed to the clk_div4 side are still delivered.
+``rst_oam_n``   ``oam_valid`` falls within five ``clk_oam`` edges, and ``oam_ready``
+                is ignored. Words offered meanwhile are lost and not counted.
+                Framing, deskew and egress run on.
+``rst_ring_n``  ``ring_out`` carries idle words, and a packet inside the node is
+                lost. The registers keep their values.
+==============  ========================================================================
+
+Only ``rst_core_n`` and ``rst_oam_n`` asserted together stop the dividers.
+The outcome of each reset during a transfer, and of the first access after
+it, is given in :doc:`interface`.
 
 Port budgets
 ------------
 
-The ingress ports get 400 ps of input delay, because the decoders abut the
-west edge. The egress ports get 445 ps of output delay, since the deframers sit
-across a channel. The ring ports get 2.0 ns both ways on ``clk_ring``, and the
-OAM ports 1.4 ns both ways against ``clk_oam`` at its pin. Ingress, egress and
-ring budgets count from the mean clock arrival at the port registers.
+The ingress, egress, OAM and ring figures are the specification's. The scan
+figures and every figure of the shift mode are derived in the specification's
+Port budgets section, from the tester and the lockup latches.
 
-Power
------
+===========================  =====  ========  =========  ==========================  ==================
+ports                        mode   clock     max ns     min ns                      counted from
+===========================  =====  ========  =========  ==========================  ==================
+``ing*`` in                  func   clk_core  0.400      0                           mean arrival
+``egr*`` out                 func   clk_core  0.445      0                           mean arrival
+``oam_ready`` in             func   clk_oam   1.4        0                           ``clk_oam`` pin
+other ``oam_*`` out          func   clk_oam   1.4        0                           ``clk_oam`` pin
+``ring_in``, ``ring_out``    func   clk_ring  2.0        0                           mean arrival
+``scan_in`` in               func   clk_core  0.400      0                           mean arrival
+``scan_out`` out             func   clk_core  0.400      may change 0.2 ns early     mean arrival
+``scan_in``, ``scan_out``    shift  clk_scan  3.0        0                           mean arrival
+other inputs                 shift  clk_scan  3.0        0                           mean arrival
+other outputs, ``clk_oam``   shift  clk_scan  3.0        may change 0.3 ns early     mean arrival
+===========================  =====  ========  =========  ==========================  ==================
 
-The supply nets are ``VDD`` and ``VSS``, on M8 and M9 straps at the top. The
-static IR-drop limit of 3% per rail is shared as 1.5% inside a partition and
-1.5% in the top's grid. Each SRAM is taken at 3 mW.
+Every input is taken as driven by a ``BUFx2_ASAP7_75t_R`` and every output
+drives 2 fF. In functional mode nothing may sample ``scan_out``, and ``scan_in``
+must be held.
+
+Power and IR drop
+-----------------
+
+On the testbench's sustained workload (test ``workload``, every ingress beat
+valid, 1,599.04 payload bits per cycle), the top's run gives 227.1 mW at TT:
+
+========================================  ==========
+part                                      mW
+========================================  ==========
+top's own cells                           42.4
+sixteen SRAMs (3.29 mW each, estimate)    52.7
+four partitions, as the top counts them   132.1
+total, of which leakage 2.4               227.1
+========================================  ==========
+
+The partition's own run gives 21.0 mW for one copy on the same workload, so
+the four come to 84.1 mW there. We have not traced how the top's run arrives
+at its partition figure, so the chip should budget the larger total. At
+0.7 V that is 0.32 A in each rail.
+
+The static IR-drop limit of 3% per rail is shared, since the drops of the two
+levels add: 1.5% inside a partition and 1.5% in the top's grid. The
+partition's run gives 0.35% (``VDD``, 0.33% ``VSS``). The top's run gives
+0.90% (``VDD``) and 0.86% (``VSS``) at its own cells, and the sum with the
+partition's share is 1.25%. The sign-off's check of the top is open, because
+it feeds each partition's current into one node (see Open items). Both
+figures take 3 mW for each SRAM and ideal supplies on the pins, that is the
+19 M9 straps of each rail at the top and the 11 M6 shapes at a partition.
+
+The chip's grid must therefore hold every M9 strap of both rails at the
+supply along its whole length, meet each strap with its own straps or vias
+above it, and carry 0.32 A in each rail. Its own drop up to the straps is
+outside the block's 3%.
 
 Scan
 ----
 
-The top has eight chains, ``scan_in[i]`` to ``scan_out[i]``. Each runs through
-a top segment and chain ``i`` of the four partitions in band order, with
-lockup latches where clock trees meet. Scan shift runs at 100 MHz on
-``clk_scan`` with ``scan_mode`` high.
+The top has eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chain ``i`` runs
+through a top segment and then chain ``i`` of ``u_intf0`` to ``u_intf3`` in
+that order, with lockup latches where clock trees meet. A chain holds 3,138 to
+3,142 flops (record checks/08), and the 32 plain flops are the reset
+synchronizers and the generator's registers on the raw ``clk_core``.
+
+The tester must:
+
+* set ``scan_mode`` high under reset, and keep it and ``scan_en`` high while
+  it shifts;
+* hold ``clk_core`` low and the functional inputs steady, and mask the
+  functional outputs and ``clk_oam``;
+* run ``clk_scan`` at 10 ns with its rising edge at 0 and falling edge at
+  5 ns;
+* change ``scan_in`` only between 0.43 and 3.27 ns after its ``clk_scan`` edge
+  at the pin, and strobe ``scan_out`` between 7.13 ns and its next edge.
+
+Capture cycles (``scan_en`` low under ``scan_mode``) have no constraints of
+their own, as listed under Open items.
+
+Timing exceptions
+-----------------
+
+Each exception has its reason beside it in the constraints. A session on the
+routed databases of both levels (``scripts/exception_paths.tcl``) finds every
+one of them matching paths or loads, except the case analysis on the
+partition's ``scan_mode``, whose port reaches no logic inside. No level uses a
+multicycle path, a minimum delay or a clock group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 30 26
+
+   * - exception
+     - level
+     - mode
+     - reason
+     - proof or assertion
+   * - clk_div2 and clk_div4 generated at the clock mux outputs
+     - top
+     - func
+     - The dividers are clk_core registers, and a clock generated at their
+       outputs stops the tree builder.
+     - Edges coincide by construction. Flat timing of both levels (record
+       checks/09) times every crossing. The assertion ``phase_alternates``
+       (``fxrx_gearbox``) checks that the phase register alternates. No
+       assertion ties ``phase_div2`` to the clk_div2 edge itself.
+   * - clk_oam generated at its port
+     - top
+     - func
+     - The OAM port is timed at the pin.
+     - Bench test ``oam`` releases the resets on all four clk_core phases
+       and checks that every OAM word is delivered once.
+   * - case analysis ``scan_mode`` 0, ``scan_en`` 0
+     - both
+     - func
+     - Functional clocks at the muxes; shift paths are timed in shift mode.
+     - Not a path exception.
+   * - ``set_max_delay 5000`` from ``scan_in`` to clk_ring
+     - top
+     - func
+     - Chain 0 starts on a clk_ring register, and the input carries data only
+       in shift mode. Hold is kept.
+     - Asynchronous crossing, bounded.
+   * - ``scan_out`` hold allowance of 0.2 ns
+     - top
+     - func
+     - Nothing samples ``scan_out`` in functional mode. Set on the layout.
+     - None needed; nothing samples the port.
+   * - ``set_max_delay 888.9`` and hold cut from the reset ports
+     - top
+     - func
+     - Asynchronous resets into the reset synchronizers only.
+     - Reset crossings listed in the sign-off configuration; the four-state
+       reset check (record checks/11); bench test ``resets``.
+   * - ``set_max_delay 888.9`` and hold cut between clk_ring and clk_core
+     - top
+     - func
+     - Asynchronous; every crossing passes a synchronizer or is held by the
+       handshake.
+     - Synchronizer and qualified crossings listed in the sign-off
+       configuration; bench test ``ring``.
+   * - case analysis ``scan_mode`` 1, ``scan_en`` 1
+     - both
+     - shift
+     - Shift mode.
+     - Not a path exception.
+   * - case analysis ``clk_core`` 0
+     - top
+     - shift
+     - The tester holds ``clk_core`` low, which stops the registers on the
+       raw clock.
+     - Not a path exception.
+   * - hold cut from registers and SRAMs to scan flops' D pins
+     - top
+     - shift
+     - Inside clk_scan: ``scan_en`` holds every scan flop on its scan input.
+     - ``make scan-shift-fxrx`` proves that every SE pin follows ``scan_en``
+       and shifts every chain (record checks/08).
+   * - hold cut from registers and SRAMs to SRAM inputs
+     - top
+     - shift
+     - Inside clk_scan: the SRAMs are on no chain, and their contents are no
+       part of the scan state.
+     - Missing: nothing checks that no pattern relies on SRAM contents after
+       a shift. The scan check only shows that no SRAM is on a chain.
+   * - shift budgets of 3.0 ns and the 0.3 ns allowance on functional
+       outputs
+     - both
+     - shift
+     - Derived from the tester in the specification.
+     - Not a path exception.
+   * - clk_core, clk_div2, clk_div4 created on the partition's ports with
+       coincident edges
+     - partition
+     - func
+     - The dividers sit at the top.
+     - Flat timing of both levels (record checks/09).
+   * - 60 ps hold uncertainty between the partition's clocks
+     - partition
+     - func
+     - The top's trees part after the generator, 57 ps apart at SS and 35 ps
+       at FF.
+     - Flat timing of both levels (record checks/09).
+   * - ingress minimum of -70 ps
+     - partition
+     - func
+     - The top's port registers are clocked up to 85 ps ahead, less the port
+       buffer.
+     - Inside clk_core; flat timing (record checks/09).
+   * - word output of 330 ps
+     - partition
+     - func
+     - clk_div2 launch, clk_core SRAM write at the next edge.
+     - Between clk_div2 and clk_core; flat timing and the crossing report.
+   * - overhead port of 1780 ps each way
+     - partition
+     - func
+     - Registered on both sides, half the period each.
+     - Inside clk_div4; the assertion ``offer_held`` (``fxrx_ohx``) checks
+       that an offered word stands until taken.
+   * - other port budgets of the partition (control, status, resets, scan)
+     - partition
+     - func
+     - Derived from the top's floorplan, each with its reason in the
+       constraints; scan from the lockup latches.
+     - Each inside its own clock; flat timing (record checks/09).
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels from their routed databases
+into ``build/handoff/fxrx_intf/`` and ``build/handoff/fxrx/``. For each level
+``NAME`` it writes:
+
+* ``NAME.gds``, the layout. The top's holds the partition's layout four
+  times and the SRAMs as empty cells, because the kit's SRAM has no layout.
+* ``NAME.lef``, the abstract.
+* ``NAME_SS.lib``, ``NAME_TT.lib`` and ``NAME_FF.lib``, the timing models,
+  written from the functional constraints without driving cells. The top's
+  models relate the OAM port to ``clk_oam``.
+* ``NAME.v``, the routed netlist with its scan chains.
+* ``NAME_SS.spef``, ``NAME_TT.spef`` and ``NAME_FF.spef``, the parasitics. The
+  kit has one set of extraction rules, so the three hold the same extraction.
+* ``NAME.func.SS.sdc`` to ``NAME.shift.FF.sdc``, six files with the
+  constraints of each mode at each corner, in which the port budgets are
+  plain delays from that corner's mean clock arrivals.
+* ``views.txt``, a summary of the views.
+
+The SRAM's abstract, Liberty and layout come from the kit.
+
+Open items
+----------
+
+* The top is not signed off. Its sign-off is open on clock slew (19 register
+  clock pins at up to 61.3 ps against 60 ps at TT) and on IR drop, where the
+  check feeds each partition's current into one node of an M6 strap and
+  reports 2.77%.
+* Flat timing of both levels (record checks/09) leaves one egress port at
+  -8.8 ps hold (SS) and one ingress port at -0.05 ps setup, because it takes
+  the budgets' reference over the partitions' registers as well. Both pass in
+  the top's own run.
+* Capture cycles under ``scan_mode`` are not constrained. In shift mode the
+  divided and ring trees run 100 to 300 ps ahead of the ``clk_core`` tree,
+  so hold between them is unchecked for a capture pulse on ``clk_scan``.
+* The partition's ``scan_in`` budgets do not follow the lockup latches that
+  drive them. The latches change the pin about 2.1 ns later than the shift
+  figure and up to 11 ps later than the functional one. Flat timing covers
+  the real paths.
+* The 0.2 ns hold allowance on ``scan_out`` in functional mode is no longer
+  needed on the current layout, which meets a bound of 0 by 106 ps at FF.
+* The top's run counts 132.1 mW for the four partitions, against 84.1 mW from
+  the partition's own run.
+* Every SRAM figure rests on the kit's typical-only view with a 10% derate,
+  and the SRAMs have no layout for DRC or LVS.
