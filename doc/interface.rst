@@ -1,9 +1,12 @@
 Interface
 =========
 
-This note gives what is seen at the ports and in the registers of Shanxite-FXRX,
-fully enough to verify the block from. Behaviour behind the ports is in
-:doc:`spec`.
+Shanxite-FXRX takes four 400G ingress streams on ``clk_core``, gives sixteen
+100-bit egress streams on ``clk_core``, offers the overhead words on an OAM
+port timed to the forwarded clock ``clk_oam``, and is configured through one
+node on a 16-bit register ring on ``clk_ring``. Behaviour behind the ports is
+in :doc:`spec`, and port budgets and tester timing are in
+:doc:`integration`.
 
 Top ports
 ---------
@@ -42,6 +45,21 @@ port                                dir   clock       meaning
 Egress stream ``s`` is logical interface ``s div 4``, instance ``s mod 4``.
 In the RTL, before scan insertion, ``scan_out`` is tied low.
 
+Transfers
+---------
+
+* Ingress: a beat is taken at every ``clk_core`` edge. A beat with ``valid``
+  low carries no symbols, and the stream goes on with the next valid beat.
+* Egress: a beat leaves at every ``clk_core`` edge. A gap has ``valid`` and
+  ``sof`` low. While the group is unaligned every stream carries gaps with
+  ``data`` zero too.
+* OAM: a word moves when ``oam_valid`` and ``oam_ready`` are both high at a
+  ``clk_oam`` edge. While ``oam_valid`` is high and ``oam_ready`` low,
+  ``oam_instance`` and ``oam_data`` do not change.
+* Ring: one word enters at ``ring_in`` and one leaves at ``ring_out`` at every
+  ``clk_ring`` edge, each exactly ten edges after it entered, unless the node
+  answers a request in its place.
+
 Partition ports
 ---------------
 
@@ -78,10 +96,16 @@ port                              dir   clock       meaning
 ``sts_relock_count[15:0]``        out   clk_core    times LOCKED was lost, saturating
 ``sts_oh_error_count[15:0]``      out   clk_core    OH beats dropped for ``fec_err``, saturating
 ``sts_oh_lost_count[15:0]``       out   clk_core    OH words replaced before they moved, saturating
-``scan_mode``, ``scan_en``        in    clk_scan    as at the top
+``scan_mode``                     in    static      reaches no logic in the partition
+``scan_en``                       in    clk_scan    shift enable
 ``scan_in[7:0]``                  in    clk_scan    chain inputs
 ``scan_out[7:0]``                 out   clk_scan    chain outputs
 ================================  ====  ==========  ===============================================
+
+The ``cfg_*`` inputs pass one register at the partition's edge, and
+``ctl_slip`` one register in the gearbox, so each acts one ``clk_core`` edge
+after the top's register changes. The top holds ``oh_ready`` high whenever
+its clk_div4 logic is out of reset, so a partition is never stalled.
 
 Register map
 ------------
@@ -112,40 +136,149 @@ address  name           kind  reset         fields
 
 ``searching`` is high while all four interfaces are LOCKED, deskew is enabled
 and the group is not aligned. ``skew_error`` and ``member_error`` describe the
-last failed attempt and clear when the group aligns.
+last failed attempt and clear when the group aligns. Every write of CONTROL
+sets ``deskew_enable`` from bit 0, so a write that clears the counters or
+restarts the search must carry bit 0 as it should stay.
 
 Ring access
 -----------
 
-A request to node 5 is answered in its own slot, ten clk_ring cycles after its
-header entered. Requests whose headers are at least six clk_ring cycles apart
-are always served. Closer requests are served in order, and each is answered
-with an error response if its access is not complete when its header leaves.
+A request to node 5 is answered in its own slot, ten ``clk_ring`` cycles after
+its header entered. The access starts three cycles after the header, crosses
+to ``clk_core`` and is made at one ``clk_core`` edge, the access edge.
+Requests whose headers are at least six ``clk_ring`` cycles apart are always
+served. Closer requests are served in order, and each is answered with an
+error response if its access is not complete when its header leaves.
+
+* A read returns every field of the register as it stood just before the
+  access edge.
+* A write changes the register at the access edge. ``realign`` and
+  ``clear_counters`` act as a pulse one edge later.
+* A write to a read-only register, or any access to an unmapped address, gets
+  an error response and changes nothing.
 
 Where requests meet
 -------------------
 
+Registers
+~~~~~~~~~
+
+===================================================  ================================================================
+case                                                 outcome
+===================================================  ================================================================
+read at the edge where a counter counts or a         The read returns the value before that edge. The event shows in
+status field changes                                 the next read.
+clear_counters and an event at the same edge         The counter reads 1 afterwards. The event is not lost.
+clear_counters, where each counter clears            GROUP_COUNTS one edge after the access edge, the partitions'
+                                                     counters two edges after it, and OAM_LOST at the one clk_div4
+                                                     edge among the next four clk_core edges. A later ring request
+                                                     always reads the cleared counts.
+LOCK_CONFIG written during traffic or a relock       The partitions sample the new value one edge after the access
+                                                     edge and decide with it from the edge after that. A correlator
+                                                     hit computed before that edge is still taken with the old
+                                                     threshold. A lowered ``miss_limit`` or ``verify_frames`` acts
+                                                     at the next expected marker, even where the count already
+                                                     passed it.
+``deskew_enable`` cleared while aligned or           The attempt or the alignment ends at once, egress carries gaps
+searching                                            from the next word, slips and delays return to zero, and
+                                                     nothing is counted.
+``realign`` written                                  As a relock. Neither count counts.
+relock of one interface during an attempt or         The attempt or the alignment ends, egress carries gaps, and the
+while aligned                                        search restarts once all four are LOCKED. Neither count counts.
+===================================================  ================================================================
+
+OAM port
+~~~~~~~~
+
+Each partition captures the words of all four instances from one OH beat
+together and offers them one at a time, instance 0 first. The top takes each
+into the holding register of its instance, so words of different
+partitions arriving in one ``clk_div4`` cycle never meet.
+
 ==========================================  ================================================================
 case                                        outcome
 ==========================================  ================================================================
-ring write to a read-only register          error response, nothing changes
-ring read of an unmapped address            error response
-ring read while a counter counts            the read returns the value before the event's edge
-clear_counters and an event in one cycle    the counter reads 1 afterwards: the event is not lost
-ring write to LOCK_CONFIG during a hunt     the new values apply from the next clk_core cycle on
-relock of one interface during deskew       the attempt or the alignment ends, egress carries gaps, the
-                                            search restarts once all four are LOCKED
-realign written while aligned               as a relock, and the realign count does not count
-two OAM words of one instance               the second replaces the first in the holding register, which
-                                            is counted as lost; a word already in the output register is
-                                            offered until taken
-OAM words of several partitions at once     each goes to its own holding register; the arbiter orders them
-``rst_oam_n`` while a word is offered       ``oam_valid`` falls within five clk_oam edges; the word is lost
-                                            and not counted
-``rst_core_n`` during a ring request        error response
-``rst_ring_n`` during a ring request        the packet is lost; after release, ``ring_out`` carries what
-                                            enters ``ring_in`` from then on, ten cycles later
-``rst_core_n`` with traffic                 egress carries gaps within five clk_core edges
-first cycle after each reset ends           ingress beats are accepted, ring packets are served and OAM
-                                            words are offered as in normal operation
+words of several instances held at once     The arbiter serves the partitions in turn, starting after the
+                                            partition granted last, and within a partition the lowest
+                                            instance. After ``rst_oam_n`` partition 0 is first.
+port stalled (``oam_ready`` low)            The output register keeps its word. The sixteen holding
+                                            registers fill and hold one word each.
+word arriving for a full holding register   It replaces the held word, and OAM_LOST counts one. A word
+                                            arriving in the cycle its holding register is emptied is not
+                                            lost.
+stall over two OH bursts                    Fifteen words are lost (OAM_LOST 15). When ``oam_ready``
+                                            returns, the stalled word goes first, then the sixteen held
+                                            words, one of each instance, in arbiter order.
+next OH beat before a partition has sent    The unsent word would be replaced in the partition and counted
+the previous one                            in ``sts_oh_lost_count``. It cannot arise in this block, because
+                                            the top never stalls a partition, which sends its four words
+                                            long before the next OH beat, a frame later.
 ==========================================  ================================================================
+
+Skew buffer SRAMs
+~~~~~~~~~~~~~~~~~
+
+Each SRAM is single-port and is written or read at every ``clk_core`` edge,
+never both. All sixteen share one address sequence.
+
+* A word launched on ``clk_div2`` is written at the next ``clk_core`` edge, at
+  ``write_pointer + 1``, where ``write_pointer`` then advances.
+* Every interface reads at each ``clk_div2`` edge, at ``write_pointer - d[p]``.
+  With ``d = 0`` it reads the word written one edge before. With ``d = 63`` it
+  reads the word that the next edge overwrites, so the read always comes
+  first.
+* Both beats of a read word are taken at the next edge, the write edge, into
+  the egress register (beat A) and the hold register (beat B), so the design
+  never needs the read data to hold through a write.
+* While ``rst_core_n`` holds the logic in reset no word is written. After it,
+  the SRAMs still hold old words, which no egress beat shows because the
+  group must align again first.
+
+Deskew retries
+~~~~~~~~~~~~~~
+
+===========================================  ===============================================================
+case                                         outcome
+===========================================  ===============================================================
+frame start during the three cycles that     It belongs to no window, but it restarts the count of quiet
+evaluate a window                            beats, so the next window opens at the first frame start of
+                                             the next frame.
+frame start in the search after fewer than   It opens no window and restarts the count of quiet beats.
+128 quiet beats
+second frame start of one interface in a     The attempt fails as ``skew_error``, the failure count counts
+window                                       one, and the search goes on at the next window.
+frame start read alone while the controller  The attempt fails as ``skew_error``, the failure count counts
+waits for the read-side confirmation         one, slips and delays return to zero and the search restarts.
+frame start read alone while aligned         Egress carries gaps from the next word, the realign count
+                                             counts one, and the search restarts.
+===========================================  ===============================================================
+
+Resets during transfers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The resets are asynchronous at the pins and reach the logic within five edges
+of its clock. Each row gives what happens to a transfer under way and to the
+first one after the reset ends.
+
+================  ===============================================  ===============================================
+reset alone       transfer under way                               first transfer after the reset ends
+================  ===============================================  ===============================================
+``rst_core_n``    Ring requests get error responses, and the       A ring request is served if its access starts
+                  registers return to their reset values. Egress   two to three ``clk_ring`` edges or more after
+                  carries gaps within five ``clk_core`` edges.     the clk_core logic leaves reset. The first valid
+                  OAM words already handed to the clk_div4 side    ingress beat is taken as the previous beat of
+                  are delivered.                                   the next one, so a marker that starts in it is
+                                                                   found. Egress carries gaps until the group
+                                                                   aligns again.
+``rst_oam_n``     The offered word, held words and words           ``oam_ready`` counts from the first ``clk_oam``
+                  arriving meanwhile are lost and not counted.     edge after the clk_div4 logic leaves reset. The
+                  ``oam_valid`` falls within five ``clk_oam``      first word offered is from the next OH beat,
+                  edges. OAM_LOST returns to zero.                 partition 0 first.
+``rst_ring_n``    A packet inside the node is lost without a       ``ring_out`` carries what enters ``ring_in`` from
+                  response. A write whose access had started       the release on, ten cycles later. Every request
+                  three cycles after its header may still land.    whose header enters after the release is served.
+================  ===============================================  ===============================================
+
+Under ``rst_core_n`` and ``rst_oam_n`` together the dividers stop and
+``clk_oam`` is low. It resumes eight ``clk_core`` cycles after the dividers
+restart, and ``oam_valid`` is low at its first edge.
