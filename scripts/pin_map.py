@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Pin map of a routed block by edge and layer, from its DEF or LEF."""
 import argparse
 import re
 import sys
