@@ -9,7 +9,7 @@ deframers across a channel on its east edge.
 
 Figures below come from the whole sign-off runs of record fxrx/13 (top) and
 fxrx_intf/08 (partition), whose values stand in ``runs/signoff.csv``, unless a
-line names another record. Figures that rest on the SRAM's typical-only view
+line names another record. Figures that rest on the typical-only SRAM view
 are estimates. The block is not signed off, and the open items are listed at
 the end.
 
@@ -30,7 +30,7 @@ Pin map
 -------
 
 Positions are the pin centres along the edge, in um from the south-west
-corner of the die, taken from the routed top's DEF (``scripts/pin_map.py``).
+corner of the die, taken from the DEF of the routed top (``scripts/pin_map.py``).
 West and east pins are on M4, north and south pins on M5.
 
 =====  ===========================================  =====================
@@ -81,8 +81,8 @@ clk_oam   out    clk_div4 of the block             the OAM processor must run on
 
 * ``clk_core`` must come from the host-side PLL, because the ingress and egress
   ports are synchronous to it, with no crossing at the edge.
-* The port budgets count from the mean arrival of the clock at the block's
-  port registers, which lies this far after the clock pin:
+* The port budgets count from the mean arrival of the clock at the port
+  registers of the block, which lies this far after the clock pin:
 
   ==========  ========  ========  ========
   clock       SS ns     TT ns     FF ns
@@ -94,14 +94,14 @@ clk_oam   out    clk_div4 of the block             the OAM processor must run on
   clk_scan    0.429     0.324     0.266
   ==========  ========  ========  ========
 
-  The chip's clock tree must therefore reach ``clk_core`` at the block that
+  The chip clock tree must therefore reach ``clk_core`` at the block that
   much earlier than it reaches the decoder and deframer registers that the
   ports exchange data with.
 * ``clk_oam`` is clk_div4 forwarded through a clock gate to the south edge. It
   leaves the pin 0.63 to 0.72 ns after the ``clk_core`` edge at SS and 0.37 to
-  0.42 ns at FF (timing of the layout of record fxrx/13). The OAM port's
-  budgets count from this pin, so the processor's own clock insertion from
-  the pin comes out of its 1.4 ns.
+  0.42 ns at FF (timing of the layout of record fxrx/13). The OAM budgets
+  count from this pin, so the clock insertion inside the processor
+  comes out of its 1.4 ns.
 * ``clk_oam`` is low while ``rst_core_n`` and ``rst_oam_n`` are both asserted
   and for eight ``clk_core`` cycles after the dividers restart. A reset of one
   domain alone leaves it running.
@@ -118,13 +118,13 @@ are asserted.
 ==============  ========================================================================
 reset alone     seen at the ports
 ==============  ========================================================================
-``rst_core_n``  Every egress stream carries gaps within five ``clk_core`` edges.
-                Ingress beats are dropped. Ring requests get error responses, and
-                the registers return to their reset values. OAM words already
-                handed to the clk_div4 side are still delivered.
-``rst_oam_n``   ``oam_valid`` falls within five ``clk_oam`` edges, and ``oam_ready``
-                is ignored. Words offered meanwhile are lost and not counted.
-                Framing, deskew and egress run on.
+``rst_core_n``  Every egress stream carries gaps, and ingress beats are dropped.
+                Ring requests get error responses, and the registers return to
+                their reset values. OAM words already handed to the clk_div4 side
+                are still delivered.
+``rst_oam_n``   ``oam_valid`` falls and ``oam_ready`` is ignored. Words offered
+                meanwhile are lost and not counted. Framing, deskew and egress
+                run on.
 ``rst_ring_n``  ``ring_out`` carries idle words, and a packet inside the node is
                 lost. The registers keep their values.
 ==============  ========================================================================
@@ -162,36 +162,37 @@ must be held.
 Power and IR drop
 -----------------
 
-On the testbench's sustained workload (test ``workload``, every ingress beat
-valid, 1,599.04 payload bits per cycle), the top's run gives 227.1 mW at TT:
+On the sustained workload of the testbench (test ``workload``, every ingress
+beat valid, 1,599.04 payload bits per cycle), the top run gives 227.1 mW at
+TT:
 
 ========================================  ==========
 part                                      mW
 ========================================  ==========
-top's own cells                           42.4
+cells of the top                          42.4
 sixteen SRAMs (3.29 mW each, estimate)    52.7
 four partitions, as the top counts them   132.1
 total, of which leakage 2.4               227.1
 ========================================  ==========
 
-The partition's own run gives 21.0 mW for one copy on the same workload, so
-the four come to 84.1 mW there. We have not traced how the top's run arrives
-at its partition figure, so the chip should budget the larger total. At
+The partition run gives 21.0 mW for one copy on the same workload, so the
+four come to 84.1 mW there. We have not traced how the top run arrives at its
+figure for the partitions, so the chip should budget the larger total. At
 0.7 V that is 0.32 A in each rail.
 
 The static IR-drop limit of 3% per rail is shared, since the drops of the two
-levels add: 1.5% inside a partition and 1.5% in the top's grid. The
-partition's run gives 0.35% (``VDD``, 0.33% ``VSS``). The top's run gives
-0.90% (``VDD``) and 0.86% (``VSS``) at its own cells, and the sum with the
-partition's share is 1.25%. The sign-off's check of the top is open, because
-it feeds each partition's current into one node (see Open items). Both
-figures take 3 mW for each SRAM and ideal supplies on the pins, that is the
-19 M9 straps of each rail at the top and the 11 M6 shapes at a partition.
+levels add: 1.5% inside a partition and 1.5% in the grid of the top. The
+partition run gives 0.35% (``VDD``, 0.33% ``VSS``). The top run gives 0.90%
+(``VDD``) and 0.86% (``VSS``) at its cells, and the sum with the partition
+figure is 1.25%. The IR check of the top is open, because it feeds the
+current of each partition into one node (see Open items). The top figure
+takes 3 mW for each SRAM. Both figures take ideal supplies at the pins, which
+are the 19 M9 straps of each rail at the top and the 11 M6 shapes of each rail
+at a partition.
 
-The chip's grid must therefore hold every M9 strap of both rails at the
-supply along its whole length, meet each strap with its own straps or vias
-above it, and carry 0.32 A in each rail. Its own drop up to the straps is
-outside the block's 3%.
+The chip grid must therefore feed every M9 strap of both rails along its
+whole length and carry 0.32 A in each rail. Its own drop up to the straps is
+outside the 3% of the block.
 
 Scan
 ----
@@ -200,18 +201,18 @@ The top has eight chains, ``scan_in[i]`` to ``scan_out[i]``. Chain ``i`` runs
 through a top segment and then chain ``i`` of ``u_intf0`` to ``u_intf3`` in
 that order, with lockup latches where clock trees meet. A chain holds 3,138 to
 3,142 flops (record checks/08), and the 32 plain flops are the reset
-synchronizers and the generator's registers on the raw ``clk_core``.
+synchronizers and the registers of the clock generator on the raw
+``clk_core``.
 
-The tester must:
+The tester must meet these rules while it shifts:
 
-* set ``scan_mode`` high under reset, and keep it and ``scan_en`` high while
-  it shifts;
-* hold ``clk_core`` low and the functional inputs steady, and mask the
-  functional outputs and ``clk_oam``;
-* run ``clk_scan`` at 10 ns with its rising edge at 0 and falling edge at
-  5 ns;
-* change ``scan_in`` only between 0.43 and 3.27 ns after its ``clk_scan`` edge
-  at the pin, and strobe ``scan_out`` between 7.13 ns and its next edge.
+* ``scan_mode`` is set high under reset, and it and ``scan_en`` stay high.
+* ``clk_core`` is held low and the functional inputs steady, and the
+  functional outputs and ``clk_oam`` are masked.
+* ``clk_scan`` runs at 10 ns, rising at 0 and falling at 5 ns.
+* ``scan_in`` changes only between 0.43 and 3.27 ns after the ``clk_scan``
+  edge at the pin, and ``scan_out`` is strobed between 7.13 ns and the next
+  edge.
 
 Capture cycles (``scan_en`` low under ``scan_mode``) have no constraints of
 their own, as listed under Open items.
@@ -221,8 +222,8 @@ Timing exceptions
 
 Each exception has its reason beside it in the constraints. A session on the
 routed databases of both levels (``scripts/exception_paths.tcl``) finds every
-one of them matching paths or loads, except the case analysis on the
-partition's ``scan_mode``, whose port reaches no logic inside. No level uses a
+one of them matching paths or loads, except the case analysis on ``scan_mode``
+in the partition, whose port reaches no logic there. No level uses a
 multicycle path, a minimum delay or a clock group.
 
 .. list-table::
@@ -252,7 +253,8 @@ multicycle path, a minimum delay or a clock group.
    * - case analysis ``scan_mode`` 0, ``scan_en`` 0
      - both
      - func
-     - Functional clocks at the muxes; shift paths are timed in shift mode.
+     - The muxes pass the functional clocks, and shift paths are timed in
+       shift mode.
      - Not a path exception.
    * - ``set_max_delay 5000`` from ``scan_in`` to clk_ring
      - top
@@ -264,20 +266,20 @@ multicycle path, a minimum delay or a clock group.
      - top
      - func
      - Nothing samples ``scan_out`` in functional mode. Set on the layout.
-     - None needed; nothing samples the port.
+     - None needed, since nothing samples the port.
    * - ``set_max_delay 888.9`` and hold cut from the reset ports
      - top
      - func
      - Asynchronous resets into the reset synchronizers only.
-     - Reset crossings listed in the sign-off configuration; the four-state
-       reset check (record checks/11); bench test ``resets``.
+     - Reset crossings listed in the sign-off configuration, the four-state
+       reset check (record checks/11) and bench test ``resets``.
    * - ``set_max_delay 888.9`` and hold cut between clk_ring and clk_core
      - top
      - func
-     - Asynchronous; every crossing passes a synchronizer or is held by the
-       handshake.
+     - The clocks are asynchronous, and every crossing passes a synchronizer
+       or is held by the handshake.
      - Synchronizer and qualified crossings listed in the sign-off
-       configuration; bench test ``ring``.
+       configuration, and bench test ``ring``.
    * - case analysis ``scan_mode`` 1, ``scan_en`` 1
      - both
      - shift
@@ -289,60 +291,60 @@ multicycle path, a minimum delay or a clock group.
      - The tester holds ``clk_core`` low, which stops the registers on the
        raw clock.
      - Not a path exception.
-   * - hold cut from registers and SRAMs to scan flops' D pins
+   * - hold cut from registers and SRAMs to the D pins of scan flops
      - top
      - shift
-     - Inside clk_scan: ``scan_en`` holds every scan flop on its scan input.
+     - Inside clk_scan. ``scan_en`` holds every scan flop on its scan input.
      - ``make scan-shift-fxrx`` proves that every SE pin follows ``scan_en``
        and shifts every chain (record checks/08).
    * - hold cut from registers and SRAMs to SRAM inputs
      - top
      - shift
-     - Inside clk_scan: the SRAMs are on no chain, and their contents are no
+     - Inside clk_scan. The SRAMs are on no chain, and their contents are no
        part of the scan state.
-     - Missing: nothing checks that no pattern relies on SRAM contents after
-       a shift. The scan check only shows that no SRAM is on a chain.
+     - Missing. No check or assertion covers it, and the scan check shows
+       only that no SRAM is on a chain.
    * - shift budgets of 3.0 ns and the 0.3 ns allowance on functional
        outputs
      - both
      - shift
      - Derived from the tester in the specification.
      - Not a path exception.
-   * - clk_core, clk_div2, clk_div4 created on the partition's ports with
+   * - clk_core, clk_div2, clk_div4 created on the partition ports with
        coincident edges
      - partition
      - func
      - The dividers sit at the top.
      - Flat timing of both levels (record checks/09).
-   * - 60 ps hold uncertainty between the partition's clocks
+   * - 60 ps hold uncertainty between the three partition clocks
      - partition
      - func
-     - The top's trees part after the generator, 57 ps apart at SS and 35 ps
-       at FF.
+     - The trees of the top part after the generator, 57 ps apart at SS and
+       35 ps at FF.
      - Flat timing of both levels (record checks/09).
    * - ingress minimum of -70 ps
      - partition
      - func
-     - The top's port registers are clocked up to 85 ps ahead, less the port
-       buffer.
-     - Inside clk_core; flat timing (record checks/09).
+     - The port registers of the top are clocked up to 85 ps ahead, less the
+       port buffer.
+     - Inside clk_core. Flat timing (record checks/09).
    * - word output of 330 ps
      - partition
      - func
      - clk_div2 launch, clk_core SRAM write at the next edge.
-     - Between clk_div2 and clk_core; flat timing and the crossing report.
+     - Between clk_div2 and clk_core. Flat timing and the crossing report.
    * - overhead port of 1780 ps each way
      - partition
      - func
      - Registered on both sides, half the period each.
-     - Inside clk_div4; the assertion ``offer_held`` (``fxrx_ohx``) checks
+     - Inside clk_div4. The assertion ``offer_held`` (``fxrx_ohx``) checks
        that an offered word stands until taken.
    * - other port budgets of the partition (control, status, resets, scan)
      - partition
      - func
-     - Derived from the top's floorplan, each with its reason in the
-       constraints; scan from the lockup latches.
-     - Each inside its own clock; flat timing (record checks/09).
+     - Derived from the floorplan of the top, each with its reason in the
+       constraints, and for the scan pins from the lockup latches.
+     - Each inside one clock. Flat timing (record checks/09).
 
 Hand-off views
 --------------
@@ -351,12 +353,12 @@ Hand-off views
 into ``build/handoff/fxrx_intf/`` and ``build/handoff/fxrx/``. For each level
 ``NAME`` it writes:
 
-* ``NAME.gds``, the layout. The top's holds the partition's layout four
-  times and the SRAMs as empty cells, because the kit's SRAM has no layout.
+* ``NAME.gds``, the layout. The top GDS holds the partition layout four times
+  and the SRAMs as empty cells, because the kit has no SRAM layout.
 * ``NAME.lef``, the abstract.
 * ``NAME_SS.lib``, ``NAME_TT.lib`` and ``NAME_FF.lib``, the timing models,
-  written from the functional constraints without driving cells. The top's
-  models relate the OAM port to ``clk_oam``.
+  written from the functional constraints without driving cells. The models
+  of the top relate the OAM port to ``clk_oam``.
 * ``NAME.v``, the routed netlist with its scan chains.
 * ``NAME_SS.spef``, ``NAME_TT.spef`` and ``NAME_FF.spef``, the parasitics. The
   kit has one set of extraction rules, so the three hold the same extraction.
@@ -365,29 +367,29 @@ into ``build/handoff/fxrx_intf/`` and ``build/handoff/fxrx/``. For each level
   plain delays from that corner's mean clock arrivals.
 * ``views.txt``, a summary of the views.
 
-The SRAM's abstract, Liberty and layout come from the kit.
+The SRAM abstract and Liberty come from the kit.
 
 Open items
 ----------
 
 * The top is not signed off. Its sign-off is open on clock slew (19 register
   clock pins at up to 61.3 ps against 60 ps at TT) and on IR drop, where the
-  check feeds each partition's current into one node of an M6 strap and
+  check feeds the current of each partition into one node of an M6 strap and
   reports 2.77%.
 * Flat timing of both levels (record checks/09) leaves one egress port at
   -8.8 ps hold (SS) and one ingress port at -0.05 ps setup, because it takes
-  the budgets' reference over the partitions' registers as well. Both pass in
-  the top's own run.
+  the reference of the budgets over the partition registers as well. Both pass in
+  the sign-off run of the top.
 * Capture cycles under ``scan_mode`` are not constrained. In shift mode the
   divided and ring trees run 100 to 300 ps ahead of the ``clk_core`` tree,
   so hold between them is unchecked for a capture pulse on ``clk_scan``.
-* The partition's ``scan_in`` budgets do not follow the lockup latches that
-  drive them. The latches change the pin about 2.1 ns later than the shift
+* The ``scan_in`` budgets of the partition do not follow the lockup latches
+  that drive them. The latches change the pin about 2.1 ns later than the shift
   figure and up to 11 ps later than the functional one. Flat timing covers
   the real paths.
 * The 0.2 ns hold allowance on ``scan_out`` in functional mode is no longer
   needed on the current layout, which meets a bound of 0 by 106 ps at FF.
-* The top's run counts 132.1 mW for the four partitions, against 84.1 mW from
-  the partition's own run.
-* Every SRAM figure rests on the kit's typical-only view with a 10% derate,
-  and the SRAMs have no layout for DRC or LVS.
+* The top run counts 132.1 mW for the four partitions, against 84.1 mW from
+  the partition run.
+* Every SRAM figure rests on the typical-only view of the kit with a 10%
+  derate, and the SRAMs have no layout for DRC or LVS.
