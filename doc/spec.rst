@@ -634,11 +634,11 @@ Port budgets
 ------------
 
 The functional budgets are the specification's, and :doc:`integration` lists
-them by port. Each counts from the mean arrival of its clock at the level's own
-registers, except the OAM port's, which counts from ``clk_oam`` at its pin.
-The scan ports, and every port in ``shift``, have no figure from outside, so
-we derive theirs from the tester and from the top's lockup latches. Arrivals
-and slacks below are those of the top's layout in sign-off run fxrx/13.
+them by port. Each counts from the mean arrival of its clock at the registers
+of its level, except those of the OAM port, which count from ``clk_oam`` at
+its pin. The scan ports, and every port in ``shift``, have no figure from
+outside, so we derive theirs from the tester and from the lockup latches of
+the top. Arrivals and slacks below are those of the layout of run fxrx/13.
 
 Shift timing at the tester
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -650,7 +650,7 @@ next edge to strobe ``scan_out``. That leaves the block 6.7 ns for each port
 path after 0.3 ns of setup uncertainty, and the layout uses less than 1 ns of
 it.
 
-The budgets count from the mean clk_scan arrival at the top's registers,
+The budgets count from the mean clk_scan arrival at the registers of the top,
 0.27 ns at FF and 0.43 ns at SS, so the tester sees these windows at the pins:
 
 ==============  ===================================  =============================================
@@ -666,7 +666,7 @@ each bound.
 
 While it shifts, the tester holds the functional inputs and masks the
 functional outputs and ``clk_oam``. Nothing samples them, and they take the
-scan ports' figures so that every port keeps a check. The outputs may change
+figures of the scan ports so that every port keeps a check. The outputs may change
 0.3 ns before the mean arrival. That allowance was sized on the first routed
 layout (run fxrx/09), where clk_scan reached the OAM and ring trees up to
 300 ps before the clk_core registers. On the current layout only ``ring_out``
@@ -689,21 +689,22 @@ Scan pins of the partition
 
 Lockup latches at the top (``scan_entry_*``) drive every partition
 ``scan_in`` and sample every partition ``scan_out`` except those of
-``u_intf3``, which reach the top's ``scan_out`` ports through one buffer. The
-latches sit on the clk_core tree and are transparent while the clock is low,
-so they pass a bit at the falling edge and hold it until then.
+``u_intf3``, which reach the ``scan_out`` ports of the top through one
+buffer. The latches sit on the clk_core tree and are transparent while the
+clock is low, so each passes a new bit at the falling edge and holds the old
+one until then.
 
-* In ``shift``, ``scan_out`` takes the tester's 3.0 ns, which binds the chain
-  ends in ``u_intf3``. The latches need the bit only by the falling edge, and
-  they close 70 to 100 ps before the partition's mean arrival, so a hold bound
-  of 0 is safe.
+* In ``shift``, ``scan_out`` takes 3.0 ns from the tester, which binds the
+  chain ends in ``u_intf3``. The latches need the bit only by the falling
+  edge, and they close 70 to 100 ps before the mean arrival in the partition,
+  so a hold bound of 0 is safe.
 * In ``shift``, ``scan_in`` takes 3.0 ns and 0, but the latch changes it 5.07
-  to 5.13 ns after the partition's mean arrival, about 2.1 ns later than the
+  to 5.13 ns after the mean arrival in the partition, about 2.1 ns later than the
   figure. Flat timing of both levels times the real path, with 4.3 ns of slack
   at SS.
 * In ``func``, both take 450 ps and 0, about half a clk_core period, when the
   latches open. The latch output reaches ``scan_in`` 454 to 461 ps after the
-  partition's mean arrival, slightly later than the figure, and flat timing
+  mean arrival in the partition, slightly later than the figure, and flat timing
   again times the real path (29 ps of slack at SS).
 
 Port electrical assumptions
