@@ -666,12 +666,12 @@ each bound.
 
 While it shifts, the tester holds the functional inputs and masks the
 functional outputs and ``clk_oam``. Nothing samples them, and they take the
-figures of the scan ports so that every port keeps a check. The outputs may change
-0.3 ns before the mean arrival. That allowance was sized on the first routed
-layout (run fxrx/09), where clk_scan reached the OAM and ring trees up to
-300 ps before the clk_core registers. On the current layout only ``ring_out``
-needs it, by 1 ps at FF. Even a tester that compared these outputs with a
-strobe at 9.9 ns would accept up to 0.36 ns.
+figures of the scan ports so that every port keeps a check. The outputs may
+change 0.3 ns before the mean arrival. That allowance was sized on the first
+routed layout (run fxrx/09), where clk_scan reached the OAM and ring trees up
+to 300 ps before the clk_core registers. On the current layout only
+``ring_out`` needs it, by 1 ps at FF. Even a tester that compared these
+outputs with a strobe at 9.9 ns would accept up to 0.36 ns.
 
 Scan ports in functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -698,9 +698,9 @@ one until then.
   chain ends in ``u_intf3``. The latches need the bit only by the falling
   edge, and they close 70 to 100 ps before the mean arrival in the partition,
   so a hold bound of 0 is safe.
-* In ``shift``, ``scan_in`` takes 3.0 ns and 0, but the latch changes it 5.07
-  to 5.13 ns after the mean arrival in the partition, about 2.1 ns later than the
-  figure. Flat timing of both levels times the real path, with 4.3 ns of slack
+* In ``shift``, ``scan_in`` takes 3.0 ns and 0, but the latch changes it
+  5.07 to 5.13 ns after the mean arrival in the partition, about 2.1 ns later
+  than the figure. Flat timing of both levels times the real path, with 4.3 ns of slack
   at SS.
 * In ``func``, both take 450 ps and 0, about half a clk_core period, when the
   latches open. The latch output reaches ``scan_in`` 454 to 461 ps after the
