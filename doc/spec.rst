@@ -700,8 +700,8 @@ one until then.
   so a hold bound of 0 is safe.
 * In ``shift``, ``scan_in`` takes 3.0 ns and 0, but the latch changes it
   5.07 to 5.13 ns after the mean arrival in the partition, about 2.1 ns later
-  than the figure. Flat timing of both levels times the real path, with 4.3 ns of slack
-  at SS.
+  than the figure. Flat timing of both levels times the real path, with
+  4.3 ns of slack at SS.
 * In ``func``, both take 450 ps and 0, about half a clk_core period, when the
   latches open. The latch output reaches ``scan_in`` 454 to 461 ps after the
   mean arrival in the partition, slightly later than the figure, and flat timing
