@@ -264,19 +264,20 @@ first one after the reset ends.
 reset alone       transfer under way                               first transfer after the reset ends
 ================  ===============================================  ===============================================
 ``rst_core_n``    Ring requests get error responses, and the       A ring request is served if its access starts
-                  registers return to their reset values. Egress   two to three ``clk_ring`` edges or more after
-                  carries gaps within five ``clk_core`` edges.     the clk_core logic leaves reset. The first valid
-                  OAM words already handed to the clk_div4 side    ingress beat is taken as the previous beat of
-                  are delivered.                                   the next one, so a marker that starts in it is
-                                                                   found. Egress carries gaps until the group
-                                                                   aligns again.
+                  registers return to their reset values. Egress   three ``clk_ring`` edges or more after the
+                  carries gaps within five ``clk_core`` edges.     clk_core logic leaves reset, and gets an error
+                  OAM words already handed to the clk_div4 side    response if it starts within two. The first
+                  are delivered.                                   valid ingress beat is taken as the previous
+                                                                   beat of the next one, so a marker that starts
+                                                                   in it is found. Egress carries gaps until the
+                                                                   group aligns again.
 ``rst_oam_n``     The offered word, held words and words           ``oam_ready`` counts from the first ``clk_oam``
                   arriving meanwhile are lost and not counted.     edge after the clk_div4 logic leaves reset. The
                   ``oam_valid`` falls within five ``clk_oam``      first word offered is from the next OH beat,
                   edges. OAM_LOST returns to zero.                 partition 0 first.
 ``rst_ring_n``    A packet inside the node is lost without a       ``ring_out`` carries what enters ``ring_in`` from
-                  response. A write whose access had started       the release on, ten cycles later. Every request
-                  three cycles after its header may still land.    whose header enters after the release is served.
+                  response. A write whose access had already       the release on, ten cycles later. Every request
+                  started may still land.                          whose header enters after the release is served.
 ================  ===============================================  ===============================================
 
 Under ``rst_core_n`` and ``rst_oam_n`` together the dividers stop and
