@@ -31,3 +31,4 @@ signoff: layouts
 -include flow/fxrx.mk
 -include tb/bench.mk
 -include scripts/checks.mk
+-include scripts/integration.mk

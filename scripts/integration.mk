@@ -1,0 +1,30 @@
+# FIGURES OF THE INTEGRATION NOTES
+# The routed pins of both levels by edge and layer, and the objects and paths
+# that each timing exception of both levels matches, in both modes, on the
+# routed databases.
+INTEGRATION_DIR := $(abspath $(BUILD))/integration
+INTEGRATION_THREADS ?= 1
+
+.PHONY: pin-map exception-paths
+exception-paths: NUM_CORES = $(INTEGRATION_THREADS)
+
+pin-map:
+	$(call require,$(FXRX_DIR)/6_final.def $(INTF_DIR)/views/fxrx_intf.lef)
+	mkdir -p $(INTEGRATION_DIR)
+	$(PYTHON) scripts/pin_map.py --def $(FXRX_DIR)/6_final.def --out $(INTEGRATION_DIR)/pins_fxrx.txt
+	$(PYTHON) scripts/pin_map.py --lef $(INTF_DIR)/views/fxrx_intf.lef --macro fxrx_intf \
+	  --out $(INTEGRATION_DIR)/pins_fxrx_intf.txt
+
+# The top reads the partition's SS timing view.
+exception-paths:
+	$(call require,$(foreach level,$(INTF_DIR) $(FXRX_DIR),$(level)/6_final.odb $(level)/6_final.spef) \
+	  $(INTF_DIR)/views/fxrx_intf_SS.lib)
+	mkdir -p $(INTEGRATION_DIR)
+	for mode in func shift; do \
+	  DB=$(INTF_DIR)/6_final.odb SPEF=$(INTF_DIR)/6_final.spef SDC=$(abspath constraints/fxrx_intf.$$mode.sdc) \
+	    LIB_FILES="$(ASAP7_SS_LIBS)" REPORT=$(INTEGRATION_DIR)/exceptions_fxrx_intf.$$mode.txt \
+	    $(call pnr_script,scripts/exception_paths.tcl,$(INTEGRATION_DIR)/exceptions_fxrx_intf.$$mode.log); \
+	  DB=$(FXRX_DIR)/6_final.odb SPEF=$(FXRX_DIR)/6_final.spef SDC=$(abspath constraints/fxrx.$$mode.sdc) \
+	    LIB_FILES="$(CHECK_SS_LIBS) $(INTF_DIR)/views/fxrx_intf_SS.lib" REPORT=$(INTEGRATION_DIR)/exceptions_fxrx.$$mode.txt \
+	    $(call pnr_script,scripts/exception_paths.tcl,$(INTEGRATION_DIR)/exceptions_fxrx.$$mode.log); \
+	done
