@@ -30,7 +30,7 @@ Pin map
 -------
 
 Positions are the pin centres along the edge, in um from the south-west
-corner of the die, taken from the DEF of the routed top (``scripts/pin_map.py``).
+corner of the die, taken from the DEF of the routed top (``make pin-map``).
 West and east pins are on M4, north and south pins on M5.
 
 =====  ===========================================  =====================
@@ -221,7 +221,7 @@ Timing exceptions
 -----------------
 
 Each exception has its reason beside it in the constraints. A session on the
-routed databases of both levels (``scripts/exception_paths.tcl``) finds every
+routed databases of both levels (``make exception-paths``) finds every
 one of them matching paths or loads, except the case analysis on ``scan_mode``
 in the partition, whose port reaches no logic there. No level uses a
 multicycle path, a minimum delay or a clock group.
