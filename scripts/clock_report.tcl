@@ -39,6 +39,8 @@ if {[info exists ::env(SPEF)]} {
 set_propagated_clock [all_clocks]
 
 set related {clk_core clk_div2 clk_div4}
+set async_pins {RESETN SETN}
+array set checked {}
 array set paired {}
 set report [open $::env(REPORT) w]
 
@@ -113,19 +115,80 @@ foreach launch $related {
       if {$capture_pin eq ""} {
         continue
       }
+      # A clear and a data input of one register pair are kept apart
+      set clear [expr {[get_property $endpoint lib_pin_name] in $async_pins}]
       foreach start [get_fanin -to $endpoint -startpoints_only -flat] {
         set start_name [clock_pin_of $start]
-        if {[info exists paired($start_name,$capture_pin)]} {
+        if {[info exists paired($start_name,$capture_pin,$clear)]} {
           continue
         }
         if {[info exists pin_clock($start_name)] && $pin_clock($start_name) eq $launch} {
-          set paired($start_name,$capture_pin) 1
-          puts $report [format "pair\t%s\t%s\t%s\t%s\t%.2f\t%.2f" $launch $capture \
-            $start_name $capture_pin $pin_arrival($start_name) $pin_arrival($capture_pin)]
+          set paired($start_name,$capture_pin,$clear) 1
+          puts $report [format "pair\t%s\t%s\t%s\t%s\t%.2f\t%.2f\t%s" $launch $capture \
+            $start_name $capture_pin $pin_arrival($start_name) $pin_arrival($capture_pin) \
+            [get_full_name $endpoint]]
+          if {$clear} {
+            set checked([get_full_name $endpoint]) 1
+          }
         }
       }
     }
     puts $report "searched\t$launch\t$capture\t[llength $paths]"
+  }
+}
+# TIMED CHECKS
+# Slack of every input of the named registers (GENERATOR, a name prefix) and
+# of every asynchronous input that a crossing ends on: setup and hold at data
+# inputs, recovery and removal at clears and presets.
+if {[info exists ::env(GENERATOR)]} {
+  foreach pin [get_pins -quiet -hierarchical "$::env(GENERATOR)*/*"] {
+    set cell [get_cells -of_objects $pin]
+    if {![regexp $register_cells [get_property $cell ref_name]]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "CLK"} {
+      set checked([get_full_name $pin]) 1
+    }
+  }
+}
+proc slack_text {value} {
+  if {$value eq "" || [string is double -strict $value] == 0 || abs($value) > 1e6} {
+    return "-"
+  }
+  return [format %.2f $value]
+}
+foreach name [lsort [array names checked]] {
+  set pin [get_pins $name]
+  puts $report [format "check\t%s\t%s\t%s" $name [slack_text [get_property $pin slack_max]] \
+    [slack_text [get_property $pin slack_min]]]
+}
+
+# ASYNCHRONOUS CROSSINGS
+# Paths between the asynchronous clocks (ASYNC_CLOCKS) and the related ones,
+# and from the reset ports (RESET_PORTS), with their slack against the bounds
+# that the constraints give them.
+proc report_paths {report kind from to paths} {
+  foreach path $paths {
+    puts $report [format "%s\t%s\t%s\t%s\t%s\t%s" $kind $from $to \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+      [slack_text [get_property $path slack]]]
+  }
+  puts $report "searched\t$kind\t$from\t$to\t[llength $paths]"
+}
+if {[info exists ::env(ASYNC_CLOCKS)]} {
+  foreach async $::env(ASYNC_CLOCKS) {
+    foreach clock $related {
+      foreach {from to} [list $async $clock $clock $async] {
+        report_paths $report async $from $to [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] \
+          -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+      }
+    }
+  }
+}
+if {[info exists ::env(RESET_PORTS)]} {
+  foreach port $::env(RESET_PORTS) {
+    report_paths $report reset $port - [find_timing_paths -from [get_ports $port] \
+      -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
   }
 }
 puts $report "end\t$unclocked"
