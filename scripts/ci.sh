@@ -6,17 +6,17 @@ cd "$(dirname "$0")/.."
 # THREADS
 # Steps run side by side, each on a fixed thread count, and a step starts only
 # while the running ones leave it room within CI_THREADS (15 on the CI machine).
-# The mutants are the longest step, so they take 8 from the start. The
-# partition's placement takes 4 and the top's synthesis 3 beside them. The
-# partition's views, the top's placement and both early runs follow on the
-# flow's 4 and 3, and the function, lock and model steps fill what is left.
+# The mutants are the longest step and take 10 from the start, although their
+# first eleven minutes are a single-threaded proof model. The partition's
+# placement and views and the top's synthesis and placement follow one another
+# on 4, and the top's early run takes 3, since its audits run one at a time.
+# The function, model, equivalence and partition early steps take 1 each in
+# what is left.
 CI_THREADS=${CI_THREADS:-15}
-MUTANT_JOBS=${MUTANT_JOBS:-8}
-PARTITION_JOBS=${PARTITION_JOBS:-4}
-TOP_JOBS=${TOP_JOBS:-3}
-FUNCTION_JOBS=${FUNCTION_JOBS:-3}
-EARLY_JOBS=${EARLY_JOBS:-2}
-EQUIVALENCE_JOBS=${EQUIVALENCE_JOBS:-2}
+MUTANT_JOBS=${MUTANT_JOBS:-10}
+FLOW_JOBS=${FLOW_JOBS:-4}
+EARLY_JOBS=${EARLY_JOBS:-3}
+CHECK_JOBS=${CHECK_JOBS:-1}
 LOG_DIR=build/ci
 TAIL_LINES=${TAIL_LINES:-40}
 
@@ -55,27 +55,29 @@ add mutants-fxrx "$MUTANT_JOBS" "" \
     signoff_only signoff/fxrx.toml mutants "$LOG_DIR/mutants-fxrx" "$MUTANT_JOBS"
 
 # Partition flow through placement, with its constraint and floorplan checks
-add partition-place "$PARTITION_JOBS" "" make ci-partition NUM_CORES="$PARTITION_JOBS"
-add top-synthesis "$TOP_JOBS" "" make fxrx-synth NUM_CORES="$TOP_JOBS"
-add partition-views "$PARTITION_JOBS" "partition-place" make fxrx_intf-views NUM_CORES="$PARTITION_JOBS"
+add partition-place "$FLOW_JOBS" "" make ci-partition NUM_CORES="$FLOW_JOBS"
+add partition-views "$FLOW_JOBS" "partition-place" make fxrx_intf-views NUM_CORES="$FLOW_JOBS"
 
 # The top's constraints name scan flops, which synthesis does not map, so its
-# early run needs the placed top with its chains stitched. The synthesis stamp
-# holds the thread count, so both top steps take the same one.
-add top-place "$TOP_JOBS" "top-synthesis partition-views" make fxrx-place NUM_CORES="$TOP_JOBS"
-add early-fxrx "$TOP_JOBS" "top-place" \
-    early signoff/fxrx.toml build/fxrx/3_place.def "$LOG_DIR/early-fxrx" "$TOP_JOBS"
-add early-fxrx_intf "$EARLY_JOBS" "partition-place" \
-    early signoff/fxrx_intf.toml build/fxrx_intf/3_place.def "$LOG_DIR/early-fxrx_intf" "$EARLY_JOBS"
-add partition-equivalence "$EQUIVALENCE_JOBS" "partition-place" \
-    make fxrx_intf-equiv-place NUM_CORES="$EQUIVALENCE_JOBS"
+# early run needs the placed top with its chains stitched. The top's synthesis
+# stamp holds NUM_CORES, so every make call on the top passes the same count,
+# or it would synthesize and place again.
+add top-synthesis "$FLOW_JOBS" "" make fxrx-synth NUM_CORES="$FLOW_JOBS"
+add top-place "$FLOW_JOBS" "top-synthesis partition-views" make fxrx-place NUM_CORES="$FLOW_JOBS"
+add early-fxrx "$EARLY_JOBS" "top-place" \
+    early signoff/fxrx.toml build/fxrx/3_place.def "$LOG_DIR/early-fxrx" "$EARLY_JOBS"
+add top-floorplan 1 "top-place" make fxrx-check-floorplan NUM_CORES="$FLOW_JOBS"
 
-# Function
-add function-fxrx "$FUNCTION_JOBS" "" \
-    signoff_only signoff/fxrx.toml lock,design,bench,coverage "$LOG_DIR/function-fxrx" "$FUNCTION_JOBS"
-add function-fxrx_intf "$FUNCTION_JOBS" "" \
-    signoff_only signoff/fxrx_intf.toml lock,design,bench "$LOG_DIR/function-fxrx_intf" "$FUNCTION_JOBS"
+# Checks beside the flow
 add lock 1 "" signoff lock
+add early-fxrx_intf "$CHECK_JOBS" "partition-place" \
+    early signoff/fxrx_intf.toml build/fxrx_intf/3_place.def "$LOG_DIR/early-fxrx_intf" "$CHECK_JOBS"
+add partition-equivalence "$CHECK_JOBS" "partition-place" \
+    make fxrx_intf-equiv-place NUM_CORES="$CHECK_JOBS"
+add function-fxrx "$CHECK_JOBS" "" \
+    signoff_only signoff/fxrx.toml lock,design,bench,coverage "$LOG_DIR/function-fxrx" "$CHECK_JOBS"
+add function-fxrx_intf "$CHECK_JOBS" "" \
+    signoff_only signoff/fxrx_intf.toml lock,design,bench "$LOG_DIR/function-fxrx_intf" "$CHECK_JOBS"
 add model 1 "" python3 -m pytest -q tests
 
 # SCHEDULER
