@@ -78,6 +78,20 @@ handoff-fxrx_intf:
 	  --libs $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fxrx_intf/fxrx_intf_$(corner).lib) \
 	  --require-related clk_core clk_div2 clk_div4 --report $(HANDOFF_DIR)/fxrx_intf/views.txt
 
+# $(call handoff_forwarded_check,CORNER): the top's model in a wrapper, with
+# clk_oam a generated clock on its pin and the OAM budgets against it, as chip
+# integration will time it. OpenROAD runs it, because the router's own timer
+# traces no generated clock through a model's arc.
+OPENROAD ?= openroad
+handoff_forwarded_check = LEF_FILES="$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(HANDOFF_DIR)/fxrx/fxrx.lef" \
+    WORK_DIR=$(HANDOFF_WORK)/fxrx CELL_NAME=fxrx LIB=$(HANDOFF_DIR)/fxrx/fxrx_$(1).lib \
+    MASTER_CLOCK=clk_core MASTER_PERIOD=888.9 DIVIDE_BY=4 FORWARDED_CLOCK=clk_oam \
+    FORWARDED_INPUT=oam_ready FORWARDED_OUTPUT=oam_valid FORWARDED_BUDGET=1400 \
+    REPORT=$(HANDOFF_DIR)/fxrx/forwarded_$(1).txt \
+    $(OPENROAD) -no_init -threads $(HANDOFF_THREADS) -exit $(FLOW_COMMON_DIR)/check_forwarded_model.tcl \
+    > $(HANDOFF_WORK)/fxrx/forwarded_check.$(1).log 2>&1 \
+    || { tail -20 $(HANDOFF_WORK)/fxrx/forwarded_check.$(1).log; cat $(HANDOFF_DIR)/fxrx/forwarded_$(1).txt; exit 1; }
+
 # The OAM port is timed against clk_oam, the forwarded clk_div4, while the
 # model relates its registers to clk_core. Its arcs are moved to clk_oam, and
 # clk_oam gets its delay from clk_core (scripts/handoff_views.py).
@@ -86,10 +100,12 @@ handoff-fxrx: handoff-fxrx_intf
 	$(foreach corner,$(HANDOFF_CORNERS),$(PYTHON) scripts/handoff_views.py forward \
 	  --lib $(HANDOFF_DIR)/fxrx/fxrx_$(corner).lib --port clk_oam --master clk_core \
 	  --ports 'oam_.*' --forwarded $(HANDOFF_WORK)/fxrx/forwarded.$(corner).txt && ) true
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_forwarded_check,$(corner)) && ) true
 	$(PYTHON) scripts/handoff_views.py summary --design fxrx --gds $(HANDOFF_DIR)/fxrx/fxrx.gds \
 	  --cells fxrx_intf=4 --stubs fakeram7_64x256=16 --lef $(HANDOFF_DIR)/fxrx/fxrx.lef \
 	  --libs $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/fxrx/fxrx_$(corner).lib) \
 	  --require-related clk_core clk_ring clk_oam --report $(HANDOFF_DIR)/fxrx/views.txt
+	@for corner in $(HANDOFF_CORNERS); do echo "forwarded clock at $$corner"; cat $(HANDOFF_DIR)/fxrx/forwarded_$$corner.txt; done
 
 # CROSSING REPORT
 # The routed top read flat, with each partition copy's netlist and
