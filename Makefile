@@ -31,4 +31,5 @@ signoff: layouts
 -include flow/fxrx.mk
 -include tb/bench.mk
 -include scripts/checks.mk
+-include flow/handoff.mk
 -include scripts/integration.mk
