@@ -92,10 +92,7 @@ def forward(args):
     pieces = []
     last = 0
     moved = collections.Counter()
-    clock_pin = None
     for name, start, end in pin_groups(text):
-        if name == args.port:
-            clock_pin = (start, end)
         if not pattern.fullmatch(name):
             continue
         pin = text[start:end]
