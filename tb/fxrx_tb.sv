@@ -1191,6 +1191,9 @@ module fxrx_tb;
     longint frame [4];
     int expected [10];
     logic [31:0] status [4];
+    int moved [4];
+    longint latest;
+    longint glitch;
 
     // A marker that starts in the last beat before rst_core_n and ends in the first beat after it is not found,
     // because that beat has no previous beat.
@@ -1341,6 +1344,94 @@ module fxrx_tb;
     for (int p = 0; p < 4; p++)
       reg_expect(REG_INTF_COUNTS + 8'(p), '1, '0, "offsets, INTF_COUNTS after clear_counters");
     reg_expect(REG_GROUP_COUNTS, '1, '0, "offsets, GROUP_COUNTS");
+
+    // verify_frames 2 with one gap in every frame: markers in a row are counted in valid beats, so the hunt's
+    // marker and one more still stay in VERIFY, and the next locks.
+    reg_write(REG_LOCK_CONFIG, lock_setting(threshold, 4, 2));
+    for (int p = 0; p < 4; p++) begin
+      gap_before[p][3000] = 1;
+      gaps_on[p] = 1;
+    end
+    expected = '{1, 1, 2, 0, 0, 0, 0, 0, 0, 0};
+    first = cycle + 300;
+    for (int p = 0; p < 4; p++) begin
+      offsets[p] = $urandom_range(39, 0);
+      marker[p] = first + $urandom_range(100, 0);
+    end
+    restart_all(offsets, marker);
+    for (int m = 0; m < 3; m++) begin
+      wait_until(first + 100 + longint'(m) * (FRAME_BEATS + 1) + 150);
+      for (int p = 0; p < 4; p++)
+        reg_expect(REG_INTF_STATUS + 8'(p), 32'h0000_00ff, {24'd0, 6'(offsets[p]), 2'(expected[m])},
+                   $sformatf("marker %0d under verify_frames 2 with a gap in every frame, state and offset", m));
+    end
+    for (int p = 0; p < 4; p++) begin
+      gaps_on[p] = 0;
+      gap_before[p][3000] = 0;
+    end
+
+    // Nothing is tested while fec_lock is low: a marker at another offset passes, and the offset stays as it was.
+    // The hunt finds the marker once fec_lock is high again.
+    reg_write(REG_LOCK_CONFIG, lock_setting(threshold, 4, 1));
+    first = cycle + 300;
+    for (int p = 0; p < 4; p++) begin
+      moved[p] = (offsets[p] + 1 + $urandom_range(38, 0)) % 40;
+      lock_level[p] = 0;
+      restart_rotation[p] = moved[p];
+      restart_marker_edge[p] = first + $urandom_range(100, 0);
+      restart_pending[p] = 1;
+    end
+    wait_until(first + 100 + 300);
+    read_status(status);
+    for (int p = 0; p < 4; p++)
+      if (status[p][7:0] != {6'(offsets[p]), 2'd0})
+        error($sformatf("marker at offset %0d while fec_lock is low, offset %0d before: INTF_STATUS %0d reads %08h",
+                        moved[p], offsets[p], p, status[p]));
+    for (int p = 0; p < 4; p++)
+      lock_level[p] = 1;
+    for (int m = 1; m < 3; m++) begin
+      wait_until(first + 100 + longint'(m) * FRAME_BEATS + 150);
+      for (int p = 0; p < 4; p++)
+        reg_expect(REG_INTF_STATUS + 8'(p), 32'h0000_00ff, {24'd0, 6'(moved[p]), 2'(m)},
+                   $sformatf("marker %0d after fec_lock returned, state and offset", m));
+    end
+
+    // The stream moves one beat later at another offset while LOCKED, and fec_lock drops for one cycle in the
+    // middle of the frame. The hunt tests only beats that arrive after it starts, so it stays in HUNT until the
+    // next marker and then verifies the new offset.
+    // The OH beats that the partitions take in the moved frame are payload, so the OAM words go unchecked.
+    u_oam.enable = 0;
+    latest = 0;
+    for (int p = 0; p < 4; p++) begin
+      marker[p] = next_marker(p);
+      if (marker[p] - cycle < 400)
+        marker[p] += FRAME_BEATS;
+      latest = marker[p] > latest ? marker[p] : latest;
+      offsets[p] = (moved[p] + 1 + $urandom_range(38, 0)) % 40;
+      restart_rotation[p] = offsets[p];
+      restart_marker_edge[p] = marker[p] + 1;
+      restart_pending[p] = 1;
+    end
+    glitch = latest + 1000;
+    wait_until(glitch);
+    for (int p = 0; p < 4; p++)
+      lock_level[p] = 0;
+    wait_edges(1);
+    for (int p = 0; p < 4; p++)
+      lock_level[p] = 1;
+    wait_until(glitch + 2000);
+    read_status(status);
+    for (int p = 0; p < 4; p++)
+      if (status[p][7:0] != {6'(moved[p]), 2'd0})
+        error($sformatf("fec_lock low for one cycle after the stream moved to offset %0d: INTF_STATUS %0d reads %08h",
+                        offsets[p], p, status[p]));
+    wait_until(latest + 1 + FRAME_BEATS + 150);
+    for (int p = 0; p < 4; p++)
+      reg_expect(REG_INTF_STATUS + 8'(p), 32'h0000_00ff, {24'd0, 6'(offsets[p]), 2'd1},
+                 "first marker after the stream moved, state and offset");
+    for (int p = 0; p < 4; p++)
+      reg_expect(REG_INTF_COUNTS + 8'(p), 32'h0000_ffff, 32'd2, "fec_lock low twice in LOCKED, relock count");
+    u_oam.enable = 1;
     u_egress.forbid_align = 0;
   endtask
 
