@@ -148,4 +148,9 @@ module fxrx_gearbox
   // first sample after release still holds the reset value.
   phase_alternates : assert property (@(posedge clk_core) disable iff (!core_reset_n || !checks_armed) $past(core_reset_n) |-> phase_after_word != $past(phase_after_word));
 
+  // The hold gate is closed at every clk_div2 edge, so beat A never changes on
+  // an edge where the word register takes it. The constraints time that hold
+  // check against the next clk_core edge.
+  beat_a_still_at_word_edge : assert property (@(posedge clk_div2) disable iff (!core_reset_n || !checks_armed) !phase_after_word);
+
 endmodule
