@@ -15,18 +15,24 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # The top's trees to the partition's clock pins part after the clock
 # generator, clk_core through the delay line and the divided clocks through
-# the dividers, and their derates leave up to 57 ps between clk_core and
-# clk_div2 at the pins at SS and 35 ps at FF (flat timing of the routed
-# top, runs/checks/09). The crossings between the three clocks here must
-# hold against that, so their hold checks carry 60 ps. The timing views are
-# written without it, since the top times its own trees.
+# the dividers, so each crossing between them here carries the derates of two
+# separate trees. At the pins of the routed top the capturing clock's late
+# arrival leads the launching clock's early arrival by up to 22 ps from
+# clk_core to a divided clock and 40 ps the other way at FF, where hold binds
+# (46 and 62 ps at SS, where every crossing here holds by more than 100 ps).
+# Their hold checks carry that, the 10 ps of the clock, and 8 ps for the
+# difference between this level's timing and the flat hierarchy's. The
+# timing views are written without it, since the top times its own trees.
 if {![info exists ::env(FXRX_TIMING_VIEW)]} {
-    foreach launch {clk_core clk_div2 clk_div4} {
-        foreach capture {clk_core clk_div2 clk_div4} {
-            if {$launch ne $capture} {
-                set_clock_uncertainty -hold 60 -from [get_clocks $launch] -to [get_clocks $capture]
-            }
-        }
+    foreach {launch capture hold} {
+        clk_core clk_div2 40
+        clk_core clk_div4 40
+        clk_div2 clk_core 58
+        clk_div4 clk_core 58
+        clk_div2 clk_div4 40
+        clk_div4 clk_div2 40
+    } {
+        set_clock_uncertainty -hold $hold -from [get_clocks $launch] -to [get_clocks $capture]
     }
 }
 
@@ -108,8 +114,10 @@ set_input_delay {*}$div4 -min 0 [get_ports rst_div4_n]
 
 # scan inputs
 # In functional mode scan_en is low, so scan_in reaches only the first scan
-# flop's test input, which is timed like a control input from the top.
-set_input_delay {*}$core -max 450 [get_ports scan_in*]
+# flop's test input. The top's lockup latch in front of it opens half a
+# clk_core period after the edge and reaches this pin 454 to 461 ps after
+# this level's mean arrival.
+set_input_delay {*}$core -max 500 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 
 # scan outputs
@@ -117,3 +125,15 @@ set_input_delay {*}$core -min 0 [get_ports scan_in*]
 # timed like a status output.
 set_output_delay {*}$core -max 450 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# BEAT A INTO THE WORD
+# Beat A (first_*) loads only at clk_core edges between clk_div2 edges, and
+# its clock gate is closed at every clk_div2 edge (assertion
+# beat_a_still_at_word_edge in fxrx_gearbox), so the word register's hold
+# check lies against the clk_core edge after the word edge. While this
+# level's clk_core reset is asserted the gate opens at every edge, but beat
+# A's valid and start are held low then, and the top, whose reset leads this
+# level's by one cycle, writes no word.
+set_multicycle_path 1 -hold -start \
+    -from [get_cells {u_gearbox.first_data* u_gearbox.first_valid* u_gearbox.first_start*}] \
+    -to [get_cells {u_gearbox.wrd_data* u_gearbox.wrd_valid* u_gearbox.wrd_sof*}]

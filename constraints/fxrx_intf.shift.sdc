@@ -31,10 +31,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_scan]
 
 # scan chains
-# Chain i enters from the top segment or the partition to the north and leaves
-# for the next one, through a lockup latch at the top. The top and the tester
-# take 3 ns of the 10 ns shift period on each side.
-set_input_delay {*}$outside -max 3000 [get_ports scan_in*]
+# Chain i enters from a lockup latch at the top, which passes the bit while
+# clk_scan is low, 5.07 to 5.13 ns after this level's mean arrival, and
+# leaves either for the next latch or, from the southern partition, for the
+# tester's scan_out, which the tester strobes 3 ns ahead of its next edge.
+# The minimum stays at 0, below the latch's opening edge.
+set_input_delay {*}$outside -max 5500 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 3000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
