@@ -77,11 +77,9 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clo
 
 # In functional mode each chain ends on a register of the southern partition
 # (chain 0 on a clk_div2 one), whose state nothing outside samples. scan_out
-# keeps a check with 400 ps outside and a 200 ps hold allowance. The allowance
-# was set on the first routed layout, where hold buffers for a 0 ps bound made
-# scan_out[0] miss setup, and no receiver stands behind it.
+# keeps the egress figures, so that every port has a check.
 set_output_delay {*}$outside -max 400 [get_ports scan_out*]
-set_output_delay {*}$outside -min 200 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # OAM port against clk_oam at its pin
 set_input_delay -clock clk_oam -max 1400 [get_ports oam_ready]

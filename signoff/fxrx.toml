@@ -36,7 +36,7 @@ reason = "scan flops and chains are inserted after the floorplan; stitching feed
 name = "scan*"
 modes = ["func"]
 input_ns = [0.0, 0.400]
-output_ns = [0.2, 0.400]
+output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "*"
