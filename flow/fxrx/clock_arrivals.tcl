@@ -118,9 +118,13 @@ proc ::arrivals::report {report} {
 }
 
 # REGISTER LEAVES
-proc ::arrivals::leaf_nets {roots} {
-  set nets $roots
-  set leaves {}
+# Units that can be delayed on their own: a leaf net whose loads are all
+# registers, delayed in front of its buffer, and a clock gate, delayed in
+# front of its clock pin, with every register behind it. Returns
+# {pin registers} pairs, gates first.
+proc ::arrivals::registers_below {net} {
+  set found {}
+  set nets [list $net]
   while {[llength $nets] > 0} {
     set net [lindex $nets end]
     set nets [lrange $nets 0 end-1]
@@ -129,14 +133,11 @@ proc ::arrivals::leaf_nets {roots} {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || [string match "u_clkgen.divide*" [[$iterm getInst] getName]]} {
+      if {[$master isBlock]} {
         continue
       }
       if {[$master isSequential] && ![string match "ICG*" [$master getName]]} {
-        dict lappend leaves [$net getName] $iterm
-        continue
-      }
-      if {![string match "BUF*" [$master getName]] && ![string match "INV*" [$master getName]]} {
+        lappend found $iterm
         continue
       }
       foreach output [[$iterm getInst] getITerms] {
@@ -146,7 +147,58 @@ proc ::arrivals::leaf_nets {roots} {
       }
     }
   }
-  return $leaves
+  return $found
+}
+
+proc ::arrivals::delay_units {roots} {
+  set gates {}
+  set leaves {}
+  set nets $roots
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    set registers {}
+    set only_registers 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match "u_clkgen.divide*" [$inst getName]]} {
+        set only_registers 0
+        continue
+      }
+      if {[string match "ICG*" [$master getName]]} {
+        set output [$inst findITerm GCLK]
+        if {[$output getNet] ne "NULL"} {
+          lappend gates [list $iterm [registers_below [$output getNet]]]
+          lappend nets [$output getNet]
+        }
+        set only_registers 0
+        continue
+      }
+      if {[$master isSequential]} {
+        lappend registers $iterm
+        continue
+      }
+      set only_registers 0
+      if {![string match "BUF*" [$master getName]] && ![string match "INV*" [$master getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$only_registers && [llength $registers] > 0 && $driver ne "NULL" \
+          && [string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+      lappend leaves [list [[$driver getInst] findITerm A] $registers]
+    }
+  }
+  return [concat $gates $leaves]
 }
 
 proc ::arrivals::leaf_arrival {iterms} {
@@ -164,45 +216,67 @@ proc ::arrivals::leaf_arrival {iterms} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Delay buffers in front of each leaf buffer below the ROOTS nets whose
-# registers are more than WINDOW ps ahead of the registers' mean; returns the
-# new instances.
-proc ::arrivals::delay_early_leaves {roots window cell parasitics} {
+# Delay buffers in front of each unit below the ROOTS nets whose registers
+# are more than WINDOW ps ahead of REFERENCE, until they are within TOLERANCE
+# of it. CELLS run from the slowest to the fastest; a buffer that overshoots
+# is swapped for faster ones. Returns the new instances.
+proc ::arrivals::delay_early_leaves {roots reference window tolerance cells parasitics} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set added {}
+  foreach unit [delay_units $roots] {
+    lassign $unit input iterms
+    set arrival [leaf_arrival $iterms]
+    if {$arrival eq "" || $arrival >= $reference - $window} {
+      continue
+    }
+    set count 0
+    while {$arrival < $reference - $tolerance && $count < 4} {
+      set inst [$input getInst]
+      set pin [get_full_name [get_pins -of_objects [get_cells [$inst getName]] \
+        -filter "name == [[$input getMTerm] getName]"]]
+      lassign [$inst getLocation] x y
+      set delay [insert_buffer -load_pins [list $pin] -buffer_cell [lindex $cells 0] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name leaf_delay -net_name leaf_delay]
+      set new [$block findInst [get_full_name $delay]]
+      $new setDoNotTouch 1
+      lappend added $new
+      incr count
+      estimate_parasitics -$parasitics
+      set arrival [leaf_arrival $iterms]
+      foreach cell [lrange $cells 1 end] {
+        if {$arrival <= $reference + $tolerance} {
+          break
+        }
+        $new setDoNotTouch 0
+        $new swapMaster [[ord::get_db] findMaster $cell]
+        $new setDoNotTouch 1
+        estimate_parasitics -$parasitics
+        set arrival [leaf_arrival $iterms]
+      }
+    }
+  }
+  return $added
+}
+
+# Mean arrival at SS of the top's clk_core registers, the dividers left out
+proc ::arrivals::register_mean {} {
   set times {}
   dict for {pin time} [dict get [::clock_arrival::sinks clk_core] slow] {
     if {![string match "u_clkgen.divide*" [get_full_name [$pin instance]]]} {
       lappend times $time
     }
   }
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set added {}
-  dict for {name iterms} [leaf_nets $roots] {
-    set leaf [$block findNet $name]
-    set buffer [[$leaf getFirstOutput] getInst]
-    if {![string match "BUF*" [[$buffer getMaster] getName]]} {
-      continue
-    }
-    # A net that also feeds buffers is no leaf: a delay there moves a branch.
-    if {[llength [$leaf getITerms]] != [llength $iterms] + 1} {
-      continue
-    }
-    set arrival [leaf_arrival $iterms]
-    set count 0
-    while {$arrival ne "" && $arrival < $mean - $window && $count < 4} {
-      set pin [get_full_name [get_pins -of_objects [get_cells [$buffer getName]] -filter "name == A"]]
-      lassign [$buffer getLocation] x y
-      set delay [insert_buffer -load_pins [list $pin] -buffer_cell $cell \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name leaf_delay -net_name leaf_delay]
-      set inst [$block findInst [get_full_name $delay]]
-      $inst setDoNotTouch 1
-      lappend added $inst
-      incr count
-      estimate_parasitics -$parasitics
-      set arrival [leaf_arrival $iterms]
-    }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Mean arrival at SS of the SRAM clock pins
+proc ::arrivals::sram_mean {} {
+  set times {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"] \
+                 -filter "name == clk"] {
+    lappend times [at_pin $pin slow clk_core]
   }
-  return $added
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }

@@ -61,8 +61,12 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FXRX_FLOW_DIR)/repair_timing_pre.tcl
 # port budgets count from the built tree. SLVT buffers keep clk_core's
 # insertion to the partitions' registers within 595 ps.
 export PRE_CTS_TCL            = $(FXRX_FLOW_DIR)/cts_pre.tcl
-export CTS_ARGS               = -max_skew 20 -no_tree_balance -buf_list {BUFx4_ASAP7_75t_SL \
-  BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# Leaves of 30 registers at most: the crossbar's hold registers stand in
+# columns, and leaves of 50 of them on BUFx16f reached 61 ps of clock slew at
+# TT once routed (runs/fxrx/13).
+export CTS_ARGS               = -max_skew 20 -no_tree_balance -sink_clustering_size 30 \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+  BUFx16f_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FXRX_FLOW_DIR)/cts_post.tcl
 export FXRX_CTS_SDC           = $(FXRX_FLOW_SDC)
@@ -70,22 +74,28 @@ export FXRX_CTS_SDC           = $(FXRX_FLOW_SDC)
 # SRAMs take clk_core, and their beat registers take clk_core 20 to 30 ps
 # after that. The steps are set on placement estimates, on which global
 # routing was seen to shorten the beat step by 8 to 10 ps, so it is aimed
-# high here. Register leaves more than 20 ps ahead of the mean are delayed.
+# high here. Register leaves and clock gates more than 6 ps ahead of the
+# SRAMs or the registers' mean are delayed, and again on global-route
+# parasitics against the registers' mean alone: with 20 ps, the top's
+# earliest registers led the partitions' latest by 107 ps at SS
+# (runs/checks/10).
 export FXRX_WORD_STEP         = 45
-export FXRX_BEAT_STEP         = 31
+export FXRX_BEAT_STEP         = 28
 export FXRX_STEP_TOLERANCE    = 3
-export FXRX_LEAF_WINDOW       = 20
+export FXRX_LEAF_WINDOW       = 6
 # On global-route parasitics both steps are set again (global_route_post.tcl),
 # aimed so that they land in their windows once extracted: extraction put the
-# register tree and the SRAMs 63 ps earlier than the global-route estimate,
-# the partitions' word registers 22 ps earlier and their beat registers
-# 34 ps earlier. After detailed routing, a step that lies outside its window
-# on extracted wires is set by threshold flavour swaps of the delay buffers
-# (route_post.tcl).
-export FXRX_ROUTED_WORD_STEP = 6
-export FXRX_ROUTED_BEAT_STEP = 37
-export FXRX_WORD_WINDOW      = 40 55
-export FXRX_BEAT_WINDOW      = 20 30
+# SRAMs 63 to 70 ps earlier than the global-route estimate, the partitions'
+# word registers 22 ps earlier and their beat registers 34 ps earlier, and
+# the word step came out 6 to 20 ps apart between partitions, so it is aimed
+# at the middle of its window. After detailed routing, each step is set on extracted
+# wires by threshold flavour swaps of the delay buffers (route_post.tcl), to
+# an aim in the lower part of its window, since the partitions' clk_core
+# registers are the last clk_core sinks of all.
+export FXRX_ROUTED_WORD_STEP = 12
+export FXRX_ROUTED_BEAT_STEP = 34
+export FXRX_WORD_AIM         = 45
+export FXRX_BEAT_AIM         = 24
 export FXRX_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L \
   BUFx4_ASAP7_75t_SL
 # Hold is repaired with 10 ps in hand; 5 ps left a scan hop 4 ps short once

@@ -224,24 +224,7 @@ while {[divided_lateness $partitions $inside $word_step] > $tolerance && $root_b
 set registers [register_arrival]
 utl::info FLW 983 [format "clk_core root: %d delay buffers, registers at %.1f ps." $root_buffers $registers]
 
-# REGISTER LEAVES
-# The generator's reset synchronizers stay on the raw clock's branch, which
-# the root delay does not move, and the tree builder balances by its own wire
-# estimate. A leaf of either branch more than LEAF_WINDOW ps ahead of the
-# registers' mean gets delay buffers in front of its buffer.
-# Feeding late leaves from higher up loaded the upper nets and made every
-# leaf later.
-set delayed [::arrivals::delay_early_leaves [list [[$block findBTerm clk_core] getNet] \
-  [[[$block findInst u_clkgen.u_mux_core.u_cell] findITerm Y] getNet]] \
-  $::env(FXRX_LEAF_WINDOW) [lindex $::env(FXRX_CLOCK_DELAY_CELLS) 0] placement]
-lappend ::delay_buffers {*}$delayed
-utl::info FLW 989 [format "Register leaves: %d delay buffers." [llength $delayed]]
-
-set registers [register_arrival]
-utl::info FLW 983 [format "Registers at %.1f ps after the leaves." $registers]
-
-# SRAMs to the registers' arrival, first together behind the root of their
-# tree, then one by one
+# SRAMs to the registers' arrival, together behind the root of their tree
 set sram_common 0
 while {[sram_arrival] < $registers - $tolerance && $sram_common < 12} {
   set buffer [insert_buffer -net [$sram_net getName] -buffer_cell [lindex $delay_cells 0] \
@@ -250,8 +233,37 @@ while {[sram_arrival] < $registers - $tolerance && $sram_common < 12} {
   incr sram_common
   estimate_parasitics -placement
 }
+
+# REGISTER LEAVES
+# The partitions' registers follow the SRAMs by the two steps, so the top's
+# registers must not lead the SRAMs, or the clk_core tree spans more than its
+# skew limit. The generator's reset synchronizers stay on the raw clock's
+# branch, which the root delay does not move, and the tree builder balances
+# by its own wire estimate. A leaf or clock gate of either branch more than
+# LEAF_WINDOW ps ahead of the later of the registers' and the SRAMs' means
+# gets delay buffers in front of it. Feeding late leaves from higher up
+# loaded the upper nets and made every leaf later.
+# The SRAMs below are delayed to the same reference, not to the registers'
+# new mean, which the delays move up.
+set reference [expr {max($registers, [sram_arrival])}]
+set delayed [::arrivals::delay_early_leaves [list [[$block findBTerm clk_core] getNet] \
+  [[[$block findInst u_clkgen.u_mux_core.u_cell] findITerm Y] getNet]] \
+  $reference $::env(FXRX_LEAF_WINDOW) $tolerance $delay_cells placement]
+lappend ::delay_buffers {*}$delayed
+utl::info FLW 989 [format "Register leaves: %d delay buffers for %.1f ps." [llength $delayed] $reference]
+
+set registers [register_arrival]
+utl::info FLW 983 [format "Registers at %.1f ps after the leaves." $registers]
+
+# SRAMs one by one, where one is more than LEAF_WINDOW ps early. A delay
+# buffer at an SRAM's clock pin adds 30 ps or more, so a pin just under the
+# reference is left as it is.
 foreach pin [sram_pins] {
-  lassign [delay_to [get_full_name $pin] clk_core $registers $tolerance $delay_cells] added arrival
+  set added 0
+  set arrival [pin_arrival [get_full_name $pin] clk_core]
+  if {$arrival < $reference - $::env(FXRX_LEAF_WINDOW)} {
+    lassign [delay_to [get_full_name $pin] clk_core $reference $tolerance $delay_cells] added arrival
+  }
   utl::info FLW 984 [format "%s: %d + %d delay buffers, %.1f ps." [get_full_name $pin] $sram_common $added $arrival]
 }
 set sram [sram_arrival]

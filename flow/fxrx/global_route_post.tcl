@@ -20,10 +20,14 @@ detailed_placement
 estimate_parasitics -global_routing
 
 # REGISTER LEAVES ON ROUTED WIRES
+# Against the registers' own mean only: on global-route parasitics the SRAM
+# tree reads 15 to 20 ps later against the register tree than it is once
+# extracted, and leaves delayed to it overshot by that much.
+set reference [::arrivals::register_mean]
 set delayed [::arrivals::delay_early_leaves [list [[$block findBTerm clk_core] getNet] \
   [[[$block findInst u_clkgen.u_mux_core.u_cell] findITerm Y] getNet]] \
-  $::env(FXRX_LEAF_WINDOW) [lindex $cells 0] global_routing]
-utl::info FLW 993 "Register leaves: [llength $delayed] delay buffers."
+  $reference $::env(FXRX_LEAF_WINDOW) $tolerance $cells global_routing]
+utl::info FLW 993 [format "Register leaves: %d delay buffers for %.1f ps." [llength $delayed] $reference]
 
 # ARRIVAL ORDER ON ROUTED WIRES
 # The steps at the partitions are set again on global-route parasitics. The

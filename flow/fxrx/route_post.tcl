@@ -96,25 +96,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A step inside its window is left as it is; one outside is brought to
-# the window's middle.
-lassign $::env(FXRX_WORD_WINDOW) word_low word_high
-lassign $::env(FXRX_BEAT_WINDOW) beat_low beat_high
+# Each step is brought within the tolerance of its aim, which lies in the
+# lower part of its window: the partitions' clk_core registers come last of
+# all clk_core sinks, and the lower steps keep the whole tree within its
+# skew limit.
+set word_aim $::env(FXRX_WORD_AIM)
+set beat_aim $::env(FXRX_BEAT_AIM)
 set sram [sram_mean]
 foreach partition $partitions {
   foreach {clock group} {clk_div2 word clk_div4 overhead} {
-    set now [expr {[arrival $partition/$clock $clock] + [dict get $inside $group slow] - $sram}]
-    if {$now < $word_low || $now > $word_high} {
-      set target [expr {$sram + ($word_low + $word_high) / 2.0 - [dict get $inside $group slow]}]
-      tune_flavours $partition/$clock $clock $target $tolerance
-    }
+    set target [expr {$sram + $word_aim - [dict get $inside $group slow]}]
+    tune_flavours $partition/$clock $clock $target $tolerance
   }
   set word [expr {[arrival $partition/clk_div2 clk_div2] + [dict get $inside word slow]}]
-  set now [expr {[arrival $partition/clk_core clk_core] + [dict get $inside beat slow] - $word}]
-  if {$now < $beat_low || $now > $beat_high} {
-    set target [expr {$word + ($beat_low + $beat_high) / 2.0 - [dict get $inside beat slow]}]
-    tune_flavours $partition/clk_core clk_core $target $tolerance
-  }
+  set target [expr {$word + $beat_aim - [dict get $inside beat slow]}]
+  tune_flavours $partition/clk_core clk_core $target $tolerance
   set beat [expr {[arrival $partition/clk_core clk_core] + [dict get $inside beat slow]}]
   utl::info FLW 996 [format "%s: words %.1f ps after the SRAMs, beats %.1f ps after the words." \
     $partition [expr {$word - $sram}] [expr {$beat - $word}]]
