@@ -222,20 +222,22 @@ FXRX_ECO_FILL_CELLS := $(foreach vt,$(ASAP7_VTS),$(foreach cell,FILLERxp5 FILLER
 
 $(FXRX_STAMPS)/eco: FORCE | $(FXRX_DIR)/5_3_routed.odb
 	@$(STAMP) $@ --files $(FXRX_DIR)/5_3_routed.odb $(FXRX_SDC) flow/fxrx/eco.tcl $(FXRX_INTF_LIB) \
-	  $(FXRX_INTF_TT_LIB) --text "$(ASAP7_SS_LIBS) $(ASAP7_TT_LIBS)" "$(FXRX_ECO_FILL_CELLS)" "$(NUM_CORES)"
+	  $(FXRX_INTF_TT_LIB) $(FXRX_INTF_FAST_LIB) --text "$(ASAP7_SS_LIBS) $(ASAP7_TT_LIBS)" "$(FXRX_ECO_FILL_CELLS)" "$(NUM_CORES)"
 
 $(FXRX_DIR)/5_route.def: $(FXRX_STAMPS)/eco
 	mkdir -p $(FXRX_DIR)/eco
 	DB_IN=$(FXRX_DIR)/5_3_routed.odb DB_OUT=$(FXRX_DIR)/5_route.odb WORK_DIR=$(FXRX_DIR)/eco \
 	  SDC=$(abspath $(FXRX_SDC)) LIB_FILES="$(ASAP7_SS_LIBS) $(FXRX_MACRO_LIBS)" \
 	  TYPICAL_LIB_FILES="$(ASAP7_TT_LIBS) $(FXRX_SRAM_LIB) $(FXRX_INTF_TT_LIB)" \
+	  FAST_LIB_FILES="$(ASAP7_FF_LIBS) $(FXRX_FAST_MACRO_LIBS)" \
 	  RC_SCRIPT=$(ASAP7_DIR)/setRC.tcl RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
 	  SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN=10 ECO_BUFFER=BUFx4f_ASAP7_75t_L \
 	  CLOCK_SLEW_LIMIT_PS=60 ECO_CLOCK_MARGIN=5 \
+	  ECO_HOLD_MARGIN=4 ECO_HOLD_SETUP_ROOM=40 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R \
 	  FILL_CELLS="$(FXRX_ECO_FILL_CELLS)" MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 \
 	  MAX_ROUTING_LAYER=M7 ROUTING_ADJUSTMENT=0.25 \
 	  $(call pnr_script,flow/fxrx/eco.tcl,$(FXRX_DIR)/logs/5_4_eco.log)
-	@grep -E "FLW-09(71|74|77|79|80|82|86)" $(FXRX_DIR)/logs/5_4_eco.log
+	@grep -E "FLW-09(71|74|77|79|80|82|86|87|90)" $(FXRX_DIR)/logs/5_4_eco.log
 	$(call fxrx_save,5_route)
 
 $(FXRX_STAMPS)/final: FORCE | $(FXRX_DIR)/5_route.def

@@ -13,18 +13,29 @@
 # which are the largest but one already, put 108 pins over the limit where 3
 # had been, because these leaf nets are bound by their wires.
 #
+#
+# The stage also mends hold on the extracted wires: an endpoint under
+# ECO_HOLD_MARGIN ps of hold slack at SS or FF gets one delay cell in front
+# of it, where its setup slack at SS is at least ECO_HOLD_SETUP_ROOM ps. The
+# flow repairs hold on estimates, and the clock steps set on extracted wires
+# move a few endpoints by a picosecond or two.
+#
 # Environment: DB_IN, DB_OUT, SDC, LIB_FILES (slow corner), TYPICAL_LIB_FILES,
-# RC_SCRIPT, RCX_RULES, SLEW_LIMIT_PS, ECO_SLEW_MARGIN, CLOCK_SLEW_LIMIT_PS,
-# ECO_CLOCK_MARGIN, ECO_BUFFER, FILL_CELLS, WORK_DIR,
-# NUM_CORES, MIN_ROUTING_LAYER, MIN_CLK_ROUTING_LAYER, MAX_ROUTING_LAYER,
+# FAST_LIB_FILES, RC_SCRIPT, RCX_RULES, SLEW_LIMIT_PS, ECO_SLEW_MARGIN,
+# CLOCK_SLEW_LIMIT_PS, ECO_CLOCK_MARGIN, ECO_BUFFER, ECO_HOLD_MARGIN,
+# ECO_HOLD_SETUP_ROOM, ECO_HOLD_CELL, FILL_CELLS, WORK_DIR, NUM_CORES,
+# MIN_ROUTING_LAYER, MIN_CLK_ROUTING_LAYER, MAX_ROUTING_LAYER,
 # ROUTING_ADJUSTMENT.
 
-define_corners slow typical
+define_corners slow typical fast
 foreach lib $::env(LIB_FILES) {
   read_liberty -corner slow $lib
 }
 foreach lib $::env(TYPICAL_LIB_FILES) {
   read_liberty -corner typical $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
 }
 read_db $::env(DB_IN)
 set ::clock_tree_built 1
@@ -48,6 +59,32 @@ proc extract {name} {
   write_spef $name
   read_spef -corner slow $name
   read_spef -corner typical $name
+  read_spef -corner fast $name
+}
+
+# Endpoints under the hold margin at either corner, with room for setup
+proc hold_endpoints {margin room} {
+  set found {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set name [get_full_name $pin]
+      if {[lsearch -exact $found $name] >= 0} {
+        continue
+      }
+      set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0] slack]
+      if {$setup eq "" || $setup < $room} {
+        utl::warn FLW 969 [format "ECO: hold at %s has only %s ps of setup room." $name $setup]
+        continue
+      }
+      lappend found $name
+    }
+  }
+  return $found
 }
 
 # The pins whose slew is above the aim at a corner, from the report of
@@ -100,7 +137,12 @@ foreach pin_name $pins {
   }
 }
 utl::info FLW 971 "ECO: [llength $pins] pins above [format %.0f $aim] ps on [llength $nets] nets."
-if {[llength $nets] == 0} {
+set_max_transition $limit [current_design]
+set hold_pins [hold_endpoints $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_SETUP_ROOM)]
+set hold_before [sta::worst_slack_cmd min]
+utl::info FLW 987 [format "ECO: %d endpoints under %s ps of hold slack; worst hold %.1f ps." \
+  [llength $hold_pins] $::env(ECO_HOLD_MARGIN) $hold_before]
+if {[llength $nets] == 0 && [llength $hold_pins] == 0} {
   utl::info FLW 972 "ECO: nothing to change; the database is written unchanged."
   write_db $::env(DB_OUT)
   return
@@ -146,6 +188,24 @@ foreach net_name $nets {
     -location $location -buffer_name eco_slew -net_name eco_slew]
   incr count
   lappend touched $net_name
+  foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+    set other [$iterm getNet]
+    if {$other != "NULL" && [lsearch -exact $touched [$other getName]] < 0} {
+      lappend touched [$other getName]
+    }
+  }
+}
+
+# One delay cell in front of each hold endpoint, beside it
+set block_dbu [$block getDbUnitsPerMicron]
+foreach pin_name $hold_pins {
+  set box [[sta::sta_to_db_pin [get_pins $pin_name]] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set buffer [insert_buffer -load_pins [list $pin_name] -buffer_cell $::env(ECO_HOLD_CELL) \
+    -location [list [expr {double($x) / $block_dbu}] [expr {double($y) / $block_dbu}]] \
+    -buffer_name eco_hold -net_name eco_hold]
+  incr count
   foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
     set other [$iterm getNet]
     if {$other != "NULL" && [lsearch -exact $touched [$other getName]] < 0} {
@@ -216,6 +276,12 @@ utl::info FLW 986 "ECO: after the change [llength $clock_left] clock pins over $
 set_max_transition $limit [current_design]
 set slack_after [sta::worst_slack_cmd max]
 utl::info FLW 980 "ECO: after the change, worst setup slack [format %.1f $slack_after] ps at SS."
+set hold_after [sta::worst_slack_cmd min]
+utl::info FLW 990 [format "ECO: after the change, worst hold slack %.1f ps." $hold_after]
+if {$hold_after < 0} {
+  report_checks -path_delay min -digits 1
+  utl::error FLW 991 "ECO: hold is still missed after the change."
+}
 if {$slack_after < $slack_before - 1.0 && $slack_after < 0} {
   report_checks -path_delay max -digits 1
   utl::error FLW 981 "ECO: the change costs setup slack."
