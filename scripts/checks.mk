@@ -29,7 +29,7 @@ CHECK_FF_LIBS = $(ASAP7_FF_LIBS) $(ASAP7_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 require = @for file in $(1); do test -s $$file || { echo "$@: $$file is missing"; exit 1; }; done
 
-.PHONY: checks checks-fxrx scan-shift-fxrx_intf scan-shift-fxrx reset-xcheck-fxrx_intf latency-fxrx \
+.PHONY: checks checks-fxrx scan-shift-fxrx_intf scan-shift-fxrx reset-xcheck-fxrx_intf latency-fxrx ir-fxrx endpoint-slack-fxrx \
   reset-xcheck-fxrx clock-report-fxrx_intf clock-report-fxrx flat-timing vt-share-all
 
 # The router's sessions of these checks keep to the checks' thread count
@@ -185,3 +185,52 @@ latency-fxrx:
 	mkdir -p $(CHECKS_DIR)/latency
 	$(PYTHON) scripts/latency_report.py --logs '$(LATENCY_LOGS)' --limit 12 \
 	  --report $(CHECKS_DIR)/latency/relocks.txt
+
+# IR DROP OF THE HIERARCHY
+# The top's grid with the workload's cell power, each partition's own run's
+# power drawn through its supply pins and 3 mW for each SRAM, fed along the
+# top's supply pins. The top's drop is held to its 1.5% share, and its drop
+# at the partitions' pins plus the partition's own drop to the 3% of a rail.
+FXRX_IR_DB ?= $(FXRX_DIR)/6_final.odb
+IR_TOP_LIMIT_PCT ?= 1.5
+IR_SUM_LIMIT_PCT ?= 3.0
+IR_SOURCE_STEP ?= 10.8
+IR_VOLTS ?= 0.7
+
+ir-fxrx:
+	$(call require,$(FXRX_IR_DB) $(FXRX_SIGNOFF_OUT)/power/instances.tsv $(INTF_SIGNOFF_OUT)/report.json)
+	mkdir -p $(CHECKS_DIR)/ir
+	@partition_mw=$$($(PYTHON) -c "import json,sys; f=json.load(open(sys.argv[1]))['figures']; print(f['power_mw'])" \
+	    $(INTF_SIGNOFF_OUT)/report.json) && \
+	partition_pct=$$($(PYTHON) -c "import json,sys; f=json.load(open(sys.argv[1]))['figures']; print(f['ir_drop_pct'])" \
+	    $(INTF_SIGNOFF_OUT)/report.json) && \
+	echo "ir: partition $$partition_mw mW, own drop $$partition_pct %" && \
+	for net in VDD VSS; do \
+	  DB=$(FXRX_IR_DB) LIB_FILES="$(ASAP7_TT_LIBS) $(ASAP7_DIR)/lib/NLDM/fakeram7_64x256.lib $(INTF_DIR)/views/fxrx_intf_TT.lib" \
+	    RC_SCRIPT=flow/fxrx/layer_rc.tcl POWER_TSV=$(FXRX_SIGNOFF_OUT)/power/instances.tsv \
+	    PARTITION_MASTER=fxrx_intf PARTITION_MW=$$partition_mw SRAM_MASTER=fakeram7_64x256 SRAM_MW=3 \
+	    NET=$$net VOLTS=$(IR_VOLTS) SOURCE_STEP=$(IR_SOURCE_STEP) WORK_DIR=$(CHECKS_DIR)/ir \
+	    TOP_LIMIT_PCT=$(IR_TOP_LIMIT_PCT) PARTITION_DROP_PCT=$$partition_pct SUM_LIMIT_PCT=$(IR_SUM_LIMIT_PCT) \
+	    $(call pnr_script,scripts/ir_hierarchy.tcl,$(CHECKS_DIR)/ir/$$net.log) || exit 1; \
+	  cat $(CHECKS_DIR)/ir/$$net.rpt; \
+	done
+
+# SLACK BY KIND OF ENDPOINT
+# The top's func setup slack ends on the lockup latches, which borrow; this
+# lists the worst slack of flip-flops, SRAM pins, latches, partition pins and
+# ports apart, for each mode at SS and FF, on the routed top.
+FXRX_SLACK_DB ?= $(FXRX_DIR)/6_final.odb
+FXRX_SLACK_SPEF ?= $(FXRX_DIR)/6_final.spef
+
+endpoint-slack-fxrx:
+	$(call require,$(FXRX_SLACK_DB) $(FXRX_SLACK_SPEF))
+	mkdir -p $(CHECKS_DIR)/slack
+	rm -f $(CHECKS_DIR)/slack/endpoints.tsv
+	@for mode in func shift; do for corner in SS FF; do \
+	  libs="$(CHECK_SS_LIBS) $(INTF_DIR)/views/fxrx_intf_SS.lib"; \
+	  [ $$corner = FF ] && libs="$(CHECK_FF_LIBS) $(INTF_DIR)/views/fxrx_intf_FF.lib"; \
+	  DB=$(FXRX_SLACK_DB) SPEF=$(FXRX_SLACK_SPEF) LIB_FILES="$$libs" SDC=$(abspath constraints/fxrx.$$mode.sdc) \
+	    CORNER=$$corner MODE=$$mode REPORT=$(CHECKS_DIR)/slack/endpoints.tsv \
+	    $(call pnr_script,scripts/endpoint_slack.tcl,$(CHECKS_DIR)/slack/$${mode}_$$corner.log) || exit 1; \
+	done; done
+	@cat $(CHECKS_DIR)/slack/endpoints.tsv
