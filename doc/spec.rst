@@ -8,18 +8,15 @@ interfaces up in time and hands sixteen 100G instance streams to the deframers
 in logical order. It is built in ASAP7 and signed off at SS, 0.63 V, 100 C for
 1.125 GHz, with hold also at FF.
 
-Ports and registers are listed in :doc:`interface`. The review findings and
-their tests are in :doc:`design_review`.
-
 Levels
 ------
 
-=========  ===========  =====================================  ==================
-level      module       instances                              signal layers
-=========  ===========  =====================================  ==================
-partition  fxrx_intf    u_intf0 to u_intf3, one hardened block M1 to M6
-top        fxrx         1, with 16 SRAMs                       M1 to M7
-=========  ===========  =====================================  ==================
+=========  =========  ======================================  =============
+level      module     instances                               signal layers
+=========  =========  ======================================  =============
+partition  fxrx_intf  u_intf0 to u_intf3, one hardened block  M1 to M6
+top        fxrx       1, with 16 SRAMs                        M1 to M7
+=========  =========  ======================================  =============
 
 M8 and M9 carry power at the top. The partition is planned at 23,000 cells with
 ``CORR_OFFSETS`` at 40. The top's own logic was first estimated at 17,000 cells
@@ -27,8 +24,8 @@ and is planned at about 19,900, because the crossbar alone holds 3,264 egress
 and hold registers with their selections. The locked cell counts (46,000 and
 34,000) are ceilings at twice each level's estimate, since synthesis settings
 alone move a count by half. The README compares the counts with the estimates.
-``CORR_OFFSETS`` is a parameter of ``fxrx_intf`` that is never overridden at
-its instances.
+``CORR_OFFSETS`` is a parameter of ``fxrx_intf`` and is not overridden at its
+instances.
 
 Frame
 -----
@@ -49,7 +46,7 @@ built from the previous valid ingress beat ``P`` and the current one ``C``::
     frame_beat = P                                    (r = 0)
 
 so that frame beat symbol ``i`` is stream symbol ``r + i`` counted from the
-start of ``P``. Every offset then has the same latency.
+start of ``P``. All offsets then have the same latency.
 
 Instances
 ~~~~~~~~~
@@ -83,14 +80,18 @@ Symbols 0 to 9 fill the instance's frame beat 0 and symbols 10 to 19 its frame
 beat 1. Symbol 19 carries the instance number, ``0x2C0 + k``. The values, in
 hexadecimal, symbol 0 first:
 
-========  ==========================================================================
-instance  AM symbols 0 to 19
-========  ==========================================================================
-0         0b7 0c2 251 318 259 1cf 2d4 01f 14e 031 277 1e1 16f 3ca 209 1d5 15a 3e2 095 2c0
-1         1fb 0fe 1de 1d1 10b 036 055 203 3fc 08e 194 06f 115 20e 042 2f0 214 19d 295 2c1
-2         13a 3b5 018 393 1e9 391 0c5 0e2 26b 0ed 16a 3bf 236 268 3bc 036 1d4 372 11c 2c2
-3         2d7 32d 140 2dd 0d3 156 2d6 12f 04d 15f 1f3 19b 02e 2e4 027 112 3b7 0c1 166 2c3
-========  ==========================================================================
+========  =======================================
+instance  AM symbols 0 to 9, then 10 to 19
+========  =======================================
+0         0b7 0c2 251 318 259 1cf 2d4 01f 14e 031
+          277 1e1 16f 3ca 209 1d5 15a 3e2 095 2c0
+1         1fb 0fe 1de 1d1 10b 036 055 203 3fc 08e
+          194 06f 115 20e 042 2f0 214 19d 295 2c1
+2         13a 3b5 018 393 1e9 391 0c5 0e2 26b 0ed
+          16a 3bf 236 268 3bc 036 1d4 372 11c 2c2
+3         2d7 32d 140 2dd 0d3 156 2d6 12f 04d 15f
+          1f3 19b 02e 2e4 027 112 3b7 0c1 166 2c3
+========  =======================================
 
 The correlator compares the first 16 symbols of interleaved frame beat 0,
 which are symbols 0 to 3 of each instance's marker. As a 160-bit number with
@@ -123,24 +124,26 @@ Partition
 Pipeline
 ~~~~~~~~
 
-=======  ============  ===========================================================
+=======  ============  ======================================================
 stage    unit          work
-=======  ============  ===========================================================
-0        fxrx_intf     ingress register: data, valid, ``fec_err``, and the previous
-                       valid beat beside it
-1, 2     fxrx_rotate   rotation by ``r`` over ``{C, P}``, split over two stages
-3        fxrx_deint    instance split by wiring, marker, pad and OH beats marked
-                       as gaps, frame start flag on frame beat 4
+=======  ============  ======================================================
+0        fxrx_intf     ingress register (data, valid and ``fec_err``) with
+                       the previous valid beat beside it
+1, 2     fxrx_rotate   rotation by ``r`` over ``{C, P}``, split over two
+                       stages
+3        fxrx_deint    instance split by wiring, with marker, pad and OH
+                       beats marked as gaps and the frame start flag on
+                       frame beat 4
 (3a)     fxrx_gearbox  one-beat slip register, used when ``ctl_slip`` is set
-4, 5     fxrx_gearbox  beat A held while beat B reaches it, then the word {A, B}
-                       launched on clk_div2
-=======  ============  ===========================================================
+4, 5     fxrx_gearbox  beat A held while beat B reaches it, then the word
+                       {A, B} launched on clk_div2
+=======  ============  ======================================================
 
-Every stage advances on every clk_core cycle. A beat with ``valid`` low moves
-through the pipeline as a gap and never closes up. The first valid beat after
-a clk_core reset has no previous beat, so it leaves as a gap and is not
-tested by the correlator. ``wrd_data`` is undefined on gap beats, where only
-``wrd_valid`` and ``wrd_sof`` are defined (zero).
+Each stage advances on each clk_core cycle. A beat with ``valid`` low moves
+through the pipeline as a gap, and the stream does not close up around it. The
+first valid beat after a clk_core reset has no previous beat, so it leaves as
+a gap and is not tested by the correlator. ``wrd_data`` is undefined on gap
+beats, where only ``wrd_valid`` and ``wrd_sof`` are defined (zero).
 
 The ``cfg_*`` inputs and ``ctl_slip`` pass one register at the partition's
 edge, so they act one clk_core cycle after the top's register changes.
@@ -148,14 +151,14 @@ edge, so they act one clk_core cycle after the top's register changes.
 Correlator
 ~~~~~~~~~~
 
-``fxrx_corr`` tests ``CORR_OFFSETS`` offsets in every valid cycle. For an offset
+``fxrx_corr`` tests ``CORR_OFFSETS`` offsets in each valid cycle. For an offset
 ``r`` it counts the bits in which stream symbols ``r`` to ``r + 15`` of
 ``{C, P}`` differ from ``AM_PATTERN``, and reports a hit when that count is at
 most ``am_threshold`` (register LOCK_CONFIG, 6 after reset). A hit at offset
 ``r`` means that ``P`` holds the first symbol of frame beat 0 at symbol ``r``.
 Where several tested offsets hit in one cycle, the lowest wins. The count may
-be pipelined over as many clk_core cycles as timing needs; the lock machine
-accounts for that latency.
+be pipelined over as many clk_core cycles as timing needs, and the lock
+machine accounts for that latency.
 
 The 40 offsets are split into ``G = ceil(40 / CORR_OFFSETS)`` groups of
 consecutive offsets, and group ``g`` holds offsets ``g * CORR_OFFSETS`` up to
@@ -170,21 +173,21 @@ Lock machine
 ========  ====================================================================
 state     behaviour
 ========  ====================================================================
-HUNT      The current group is tested in every valid cycle. The first hit
+HUNT      The current group is tested in each valid cycle. The first hit
           sets ``r`` and the frame beat counter and enters VERIFY. After 6,656
           valid beats without a hit the next group is taken, wrapping from
           ``G - 1`` to 0. HUNT starts at group 0.
-VERIFY    At each expected marker (every 6,656 valid beats) the locked offset
-          is tested. A hit counts; after ``verify_frames`` hits in a row
-          (2 after reset) the state is LOCKED. A miss returns to HUNT at
-          group 0.
+VERIFY    The locked offset is tested at each expected marker, 6,656 valid
+          beats apart. After ``verify_frames`` hits in a row (2 after
+          reset) the state is LOCKED. A miss returns to HUNT at group 0.
 LOCKED    The locked offset is tested at each expected marker. A miss adds to
           a count of missed markers and a hit clears it. When the count
           reaches ``miss_limit`` (4 after reset) the state is HUNT, and the
           relock counter of the interface counts one.
 (reset)   While ``ing_fec_lock`` is low the state is HUNT, the current group is
           0 and nothing is tested. A fall of ``ing_fec_lock`` in VERIFY or
-          LOCKED goes to HUNT at once; from LOCKED it counts as a relock.
+          LOCKED goes to HUNT at once, and a fall in LOCKED counts as a
+          relock.
 ========  ====================================================================
 
 The state is coded 0 HUNT, 1 VERIFY, 2 LOCKED in ``sts_state``. With
@@ -194,8 +197,8 @@ within four frames. Locking then takes ``verify_frames`` more frames.
 Deinterleaver and frame start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Only in LOCKED does the partition pass beats. In HUNT and VERIFY every beat
-leaves as a gap. In LOCKED a frame beat leaves valid when it is a payload beat
+Only in LOCKED does the partition pass beats. In HUNT and VERIFY all beats
+leave as gaps. In LOCKED a frame beat leaves valid when it is a payload beat
 (frame beats 4 to 6,655), and frame beat 4 carries the frame start flag. A
 frame beat's ``fec_err`` is the OR of the flags of the two ingress beats it
 was built from.
@@ -204,12 +207,12 @@ Overhead extraction
 ~~~~~~~~~~~~~~~~~~~
 
 In LOCKED, ``fxrx_ohx`` captures the OH beat of each of the four instances at
-frame beat 3. At offset 0 a frame beat is built from ``P`` alone, so its
-``fec_err`` is that of ``P``. A beat whose ``fec_err`` is set is not captured: its words are not
-forwarded, the member number is not updated from it, and the OH error counter
-counts one. A captured beat of instance 0 sets ``sts_member`` and
-``sts_member_valid``. ``sts_member_valid`` is cleared when the lock machine
-leaves LOCKED, and ``sts_member`` keeps its last value.
+frame beat 3. At offset 0 a frame beat is built from ``P`` alone and takes the
+``fec_err`` of ``P``. A beat whose ``fec_err`` is set is not captured. Its
+words are not forwarded and the member number is not updated from it, and the
+OH error counter counts one. A captured beat of instance 0 sets ``sts_member``
+and ``sts_member_valid``. ``sts_member_valid`` is cleared when the lock
+machine leaves LOCKED, and ``sts_member`` keeps its last value.
 
 Captured words cross to clk_div4 and are offered on the overhead port
 (``oh_valid``, ``oh_instance``, ``oh_data``) in instance order 0 to 3. A word
@@ -226,12 +229,12 @@ Slip and gearbox
 ~~~~~~~~~~~~~~~~
 
 While ``ctl_slip`` is high the beat stream passes one extra clk_core register
-before the gearbox, which moves every beat into the other half of a word.
+before the gearbox, which moves each beat into the other half of a word.
 Turning the slip on repeats one beat and turning it off drops one, which
-happens only while the group is unaligned. At
-each clk_div2 edge the word register takes beat B, the beat that the
-deinterleaver (or the slip register) holds, and beat A, the one it held a
-cycle before, which a clk_core hold register keeps:
+happens only while the group is unaligned. At each clk_div2 edge the word
+register takes beat B, the beat that the deinterleaver (or the slip
+register) holds, and beat A, the one it held a cycle before, which a
+clk_core hold register keeps:
 
 ================================  =================================
 field                             meaning
@@ -261,7 +264,7 @@ Clock generator
   the first clk_div4 edges before the OAM processor sees an edge. A reset of
   one domain alone leaves ``clk_oam`` running.
 * The clk_core logic gets the divider phase from its own counter, reset
-  with the dividers, so every unit knows which clk_core edge is also a
+  with the dividers, so that each unit knows which clk_core edge is also a
   clk_div2 and a clk_div4 edge. The SRAMs read at every clk_div2 edge and
   write at the clk_core edge after it.
 * The dividers are reset only while ``rst_core_n`` and ``rst_oam_n`` are both
@@ -282,39 +285,39 @@ domain it serves. The wrapper has two stages with asynchronous assertion and
 synchronous release, followed by two plain stages, so that both the assertion
 and the release of the reset that the logic sees fall on a clock edge and
 are timed. The four wrapper flops are outside the scan chains and are held
-released in shift mode. Every other register has a synchronous reset.
+released in shift mode. All other registers have a synchronous reset.
 
 The reset that the logic sees follows the port within five edges of its
 clock.
 
 Under a reset of both ``rst_core_n`` and ``rst_oam_n`` the dividers stop, so
 the clk_div2 and clk_div4 logic gets no edge. While the generator holds them,
-every stage of the clk_div2 and clk_div4 reset synchronizers is cleared
+all stages of the clk_div2 and clk_div4 reset synchronizers are cleared
 asynchronously, so that this logic is in reset from the first edge after the
 dividers restart. No edge of those clocks comes while the clear is applied.
 
-======================  ================================================================
-reset alone             effect
-======================  ================================================================
-``rst_core_n``          Partitions go to HUNT and clear their pipelines and counters.
-                        The deskew controller, crossbar and egress are cleared, so every
-                        egress stream carries gaps (``egr_valid`` and ``egr_sof`` low).
-                        The registers return to their reset values. A ring request that
-                        arrives meanwhile is answered with an error response. Words
-                        already held on the OAM side are still delivered; no new ones
-                        arrive.
-``rst_oam_n``           The OAM holding and output registers are cleared and
-                        ``oam_valid`` is low. Words arriving from the partitions while
-                        the reset is asserted are discarded and not counted. Framing,
-                        deskew, egress and the registers run on.
-``rst_ring_n``          The ring node is cleared and ``ring_out`` carries idle words
-                        (zero). A packet inside the node is lost. The registers keep
-                        their values.
-======================  ================================================================
+==============  ===========================================================
+reset alone     effect
+==============  ===========================================================
+``rst_core_n``  Partitions go to HUNT and clear their pipelines and
+                counters. The deskew controller, crossbar and egress are
+                cleared, so the egress streams carry gaps (``egr_valid``
+                and ``egr_sof`` low). The registers return to their reset
+                values. A ring request that arrives meanwhile is answered
+                with an error response. Words already held on the OAM side
+                are still delivered, and no new ones arrive.
+``rst_oam_n``   The OAM holding and output registers are cleared and
+                ``oam_valid`` is low. Words arriving from the partitions
+                while the reset is asserted are discarded and not counted.
+                Framing, deskew, egress and the registers run on.
+``rst_ring_n``  The ring node is cleared and ``ring_out`` carries idle
+                words (zero). A packet inside the node is lost. The
+                registers keep their values.
+==============  ===========================================================
 
-No port accepts a transfer while the logic behind it is in reset: ingress beats
-are dropped, ``oam_ready`` is ignored, and ring packets pass as described
-above.
+No port accepts a transfer while the logic behind it is in reset. Ingress
+beats are dropped, ``oam_ready`` is ignored, and ring packets pass as
+described above.
 
 Skew buffer
 ~~~~~~~~~~~
@@ -336,7 +339,7 @@ bits       field
 
 The SRAM data inputs come straight from the partition's word register, with no
 register between. All sixteen SRAMs share one write pointer, which advances by
-one on every write cycle. Each interface reads at ``write_pointer - d``, where
+one on each write cycle. Each interface reads at ``write_pointer - d``, where
 ``d`` is the interface's delay in words (0 to 63) and ``write_pointer`` is the
 address of the word written in the cycle before. With ``d = 0`` the word just
 written is read back, and with ``d = 63`` the oldest word is read one cycle
@@ -351,8 +354,8 @@ written, at beat resolution (beat A of a word before beat B). Beat time ``t``
 counts beats at the write side.
 
 #. While any interface is not LOCKED, or deskew is disabled in CONTROL, the
-   group is unaligned, all slips and delays are zero and every egress stream
-   carries gaps.
+   group is unaligned, all slips and delays are zero and all egress streams
+   carry gaps.
 #. Searching starts when all four are LOCKED, and again after any failed
    attempt. Entering the search clears all slips and delays.
 #. The controller waits for a frame start that follows at least 128 beats with
@@ -361,11 +364,11 @@ counts beats at the write side.
 #. If each interface shows one frame start in the window and the four member
    numbers (from ``sts_member``, all valid) are a permutation of 0 to 3, the
    reference is the interface whose frame start came last (on a tie, the
-   lowest interface number). Every interface ``p`` gets
-   ``D[p] = t_ref - t[p]`` beats of delay: its slip is ``D[p] mod 2`` and its
-   delay ``d[p] = floor(D[p] / 2)`` words. The crossbar is set so that logical
-   interface ``j`` takes the physical interface whose member number is ``j``.
-   The reference never slips.
+   lowest interface number). Each interface ``p`` gets
+   ``D[p] = t_ref - t[p]`` beats of delay, made up of a slip of
+   ``D[p] mod 2`` beats and a delay of ``d[p] = floor(D[p] / 2)`` words. The
+   crossbar is set so that logical interface ``j`` takes the physical
+   interface whose member number is ``j``. The reference does not slip.
 #. Otherwise the attempt has failed. A missing frame start sets
    ``skew_error`` and a bad set of member numbers sets ``member_error`` in
    GROUP_STATUS, the failure counter counts one, and the search goes on at the
@@ -376,7 +379,7 @@ counts beats at the write side.
    interfaces are read in the same beat, the group is aligned. Egress beats
    are passed from the next word on.
 #. While aligned, the frame starts of all four interfaces must be read in the
-   same beat in every frame. When one is read without the other three, the
+   same beat in each frame. When one is read without the other three, the
    group is unaligned at once (egress carries gaps from the next word on, at
    most three beats after the lone frame start), the realign counter counts
    one, and the search starts again. This catches a gap that one decoder
@@ -403,8 +406,8 @@ The selection is set when the group aligns and held until it next realigns.
 
 Each word read from the SRAMs passes the crossbar into the egress register
 (beat A) and a hold register (beat B). The egress register launches beat A in
-the cycle after the read and beat B in the cycle after that. While the group is
-unaligned every stream carries gaps, with ``egr_valid``, ``egr_sof`` and
+the cycle after the read and beat B in the cycle after that. While the group
+is unaligned all streams carry gaps, with ``egr_valid``, ``egr_sof`` and
 ``egr_data`` all zero.
 
 OAM port
@@ -414,7 +417,7 @@ The OAM side runs on clk_div4. The port is timed against ``clk_oam``, which
 is clk_div4 forwarded to a south output, and the OAM processor works on that
 clock.
 
-* The top takes every word that a partition offers (``oh_ready`` is high
+* The top takes each word that a partition offers (``oh_ready`` is high
   from the first clk_div4 edge after ``rst_oam_n`` is released) into a
   holding register for its
   instance. The instance index is ``4 * p + k`` for physical interface ``p``
@@ -425,10 +428,10 @@ clock.
   lowest instance.
 * The output register drives ``oam_valid``, ``oam_instance`` and
   ``oam_data`` and holds them until ``oam_ready`` is high at a clk_oam edge.
-  Its data never changes while ``oam_valid`` is high and ``oam_ready`` low.
+  Its data does not change while ``oam_valid`` is high and ``oam_ready`` low.
 * A word arriving for an instance whose holding register is still full
   replaces the held word, which is counted as lost in OAM_LOST. The word in
-  the output register is never replaced. A ``rst_oam_n`` reset clears the
+  the output register is not replaced. A ``rst_oam_n`` reset clears the
   OAM_LOST count, and after it partition 0 is served first.
 
 Ring node
@@ -462,8 +465,8 @@ The two words after a header are data, whatever bit 15 holds. Outside a
 packet, a word with bit 15 low is idle and a word with bit 15 high starts a
 packet.
 
-The node number of this block is 5. Every word leaves ``ring_out`` exactly ten
-clk_ring cycles after it entered at ``ring_in``. A packet with another node
+The node number of this block is 5. Each word leaves ``ring_out`` ten clk_ring
+cycles after it entered at ``ring_in``. A packet with another node
 number, or any response, passes unchanged. A request to node 5 leaves as its
 response in the same slot. The register access crosses to clk_core through a
 handshake synchronizer and must be complete when the header leaves the node.
@@ -473,19 +476,20 @@ or when a write addresses a read-only register. A write that gets an error
 response changes nothing.
 
 The access starts three clk_ring cycles after its header entered, or not at
-all: it does not start while an earlier access is still crossing, while the
-clk_core logic is in reset, or when an earlier started header entered less
-than six clk_ring cycles before its own, because that header's data words
-still need the result register. In the worst case, with both synchronizers taking their longest, the
-access is complete five clk_ring cycles after it starts, which is before its
-header leaves. A packet to node 5 with an operation other than a request
-(000, 011, 100 or a response) passes unchanged. A write response carries the
-data words as they were sent.
+all. It does not start while an earlier access is still crossing or the
+clk_core logic is in reset. Nor does it start when an earlier started header
+entered less than six clk_ring cycles before its own, because that header's
+data words still need the result register. In the worst case, with both
+synchronizers taking their longest, the access is complete five clk_ring
+cycles after it starts, which is before its header leaves. A packet to node 5
+with an operation other than a request (000, 011, 100 or a response) passes
+unchanged. A write response carries the data words as they were sent.
 
 Registers
 ~~~~~~~~~
 
-The registers sit in the clk_core domain. Their map is in :doc:`interface`.
+The registers sit in the clk_core domain. Their map and the ports are given in
+the Interface document.
 
 Latency
 -------
@@ -510,33 +514,38 @@ clk_core edge   where        work
 ==============  ===========  ================================================
 
 The reference interface (the last to arrive) has a latency of 9 cycles for
-every beat, at every rotation offset and in either half of a word. The frame
-start of the reference always takes this path, so the latency is the same
-after every relock. The bound is 12 cycles with one spare stage, so at most
-two stages may be added.
+all beats, at all rotation offsets and in either half of a word. The frame
+start of the reference always takes this path, and the latency is therefore
+the same after each relock. The bound is 12 cycles with one spare stage, so
+at most two stages may be added.
 
 Throughput
 ----------
 
-With every ingress beat valid, 6,652 of 6,656 frame beats leave as payload on
+With all ingress beats valid, 6,652 of 6,656 frame beats leave as payload on
 each of sixteen 100-bit streams: 1,599.04 bits per cycle.
 
 Clocks
 ------
 
-==========  ===============================  ==========  =============================================
-clock       source                           period ns   logic
-==========  ===============================  ==========  =============================================
-clk_core    port, mid north edge             0.8889      ingress to gearbox, SRAMs, deskew, crossbar,
-                                                         egress, registers
-clk_div2    divider in the generator         1.7778      gearbox word registers, partition-to-top words
-clk_div4    divider in the generator         3.5556      OH hand-off, OAM arbiter and port
-clk_oam     clk_div4 forwarded to a port     3.5556      reference of the OAM port budgets
-clk_ring    port, north edge                 5.0         ring node
-clk_scan    port                             10.0        every register in shift mode
-==========  ===============================  ==========  =============================================
+==========  ============================  =========  ==========================
+clock       source                        period ns  logic
+==========  ============================  =========  ==========================
+clk_core    port, mid north edge          0.8889     ingress to gearbox, SRAMs,
+                                                     deskew, crossbar, egress,
+                                                     registers
+clk_div2    divider in the generator      1.7778     gearbox word registers,
+                                                     partition-to-top words
+clk_div4    divider in the generator      3.5556     OH hand-off, OAM arbiter
+                                                     and port
+clk_oam     clk_div4 forwarded to a port  3.5556     reference of the OAM port
+                                                     budgets
+clk_ring    port, north edge              5.0        ring node
+clk_scan    port                          10.0       all registers in shift
+                                                     mode
+==========  ============================  =========  ==========================
 
-clk_ring is asynchronous to the other clocks. Every crossing to or from it
+clk_ring is asynchronous to the other clocks. Each crossing to or from it
 goes through a synchronizer wrapper and is bounded by a maximum delay of one
 clk_core period.
 
@@ -546,7 +555,7 @@ Arrival order
 At SS, clk_core reaches the SRAMs first. clk_div2 reaches the partition word
 registers 40 to 55 ps later, and clk_core reaches the partition beat registers
 20 to 30 ps after that. The whole clk_core spread stays within 100 ps. At
-every pair of registers and SRAM pins that exchange data between clk_core and
+each pair of registers and SRAM pins that exchange data between clk_core and
 a divided clock, arrivals differ by at most 100 ps at both corners. Hold into
 the SRAMs is budgeted at one buffer for each write input, placed in the
 strips between SRAM rows.
@@ -571,19 +580,21 @@ below come from the placed partition's abstract (124.308 x 62.1 um) and the
 SRAM (33.25 x 46.8 um). The grid is the ASAP7 site (0.054 um) and row
 (0.27 um).
 
-=====================  =========  ============================================================
-strip, west to east    width um   contents
-=====================  =========  ============================================================
-port strip             16.2       ingress port buffers, one per top input
-partition column       124.308    ``u_intf0`` (north) to ``u_intf3``, 10.26 um apart
-word channel           16.2       partition word pins to SRAM column 0
-SRAM columns 0 to 3    4 x 49.45  each an SRAM (33.25 um, pins east) and its 16.2 um pin channel
-east column            54.0       deskew controller, hold and egress registers
-=====================  =========  ============================================================
+===================  =========  =============================================
+strip, west to east  width um   contents
+===================  =========  =============================================
+port strip           16.2       ingress port buffers, one per top input
+partition column     124.308    ``u_intf0`` (north) to ``u_intf3``, 10.26 um
+                                apart
+word channel         16.2       partition word pins to SRAM column 0
+SRAM columns 0 to 3  4 x 49.45  each an SRAM (33.25 um, pins east) and its
+                                16.2 um pin channel
+east column          54.0       deskew controller, hold and egress registers
+===================  =========  =============================================
 
 The core is 408.51 um wide. Four partitions and three 10.26 um channels make a
 279.18 um column, and north and south margins of 9.72 um (clock generator,
-reset synchronizers and ring node to the north; OAM port and scan ports to the
+reset synchronizers and ring node to the north, OAM port and scan ports to the
 south) bring the core to 298.62 um. With 2.16 um margins the die is
 412.83 x 302.94 um, an aspect of 1.36.
 
@@ -621,22 +632,22 @@ reset.
 Test
 ----
 
-Every register but the reset synchronizer flops and the clock generator's
+All registers but the reset synchronizer flops and the clock generator's
 registers on clk_core at the port (dividers, ``divided_held``,
-``restart_count``) is a scan flop, since the tester holds clk_core low while
-it shifts. The partition
-has eight chains. Top chain ``i`` runs from ``scan_in[i]`` through a top segment
-and chain ``i`` of the four partitions, in band order, to ``scan_out[i]``, with
-lockup latches where clock trees meet. Clock gates sit behind
+``restart_count``) are scan flops. Those are left out because the tester
+holds clk_core low while it shifts. The partition has eight chains. Top
+chain ``i`` runs from ``scan_in[i]`` through a top segment and chain ``i`` of
+the four partitions, in band order, to ``scan_out[i]``, with lockup latches
+where clock trees meet. Clock gates sit behind
 ``fxrx_clock_gate``, whose test enable is ``scan_en``.
 
 Port budgets
 ------------
 
-The functional budgets are the specification's, and :doc:`integration` lists
+The functional budgets are the specification's, and the Integration notes list
 them by port. Each counts from the mean arrival of its clock at the registers
 of its level, except those of the OAM port, which count from ``clk_oam`` at
-its pin. The scan ports, and every port in ``shift``, have no figure from
+its pin. The scan ports, and all ports in ``shift``, have no figure from
 outside, so we derive theirs from the tester and from the lockup latches of
 the top. Arrivals and slacks below are those of the layout of run fxrx/13.
 
@@ -651,22 +662,25 @@ path after 0.3 ns of setup uncertainty, and the layout uses less than 1 ns of
 it.
 
 The budgets count from the mean clk_scan arrival at the registers of the top,
-0.27 ns at FF and 0.43 ns at SS, so the tester sees these windows at the pins:
+0.27 ns at FF and 0.43 ns at SS. The tester therefore sees these windows at
+the pins, counted from the clk_scan edge at the pin:
 
-==============  ===================================  =============================================
-port            after the clk_scan edge at the pin   bound
-==============  ===================================  =============================================
-``scan_in``     may change from 0.43 to 3.27 ns      minimum 0 at SS, maximum 3.0 ns at FF
-``scan_out``    stable from 7.13 ns to 0.28 ns       maximum 3.0 ns and 0.3 ns uncertainty at SS,
-                after the next edge                  minimum 0 and 10 ps uncertainty at FF
-==============  ===================================  =============================================
+============  ===========================  ================================
+port          window                       bound
+============  ===========================  ================================
+``scan_in``   may change from 0.43 to      minimum 0 at SS, maximum 3.0 ns
+              3.27 ns                      at FF
+``scan_out``  stable from 7.13 ns to       maximum 3.0 ns and 0.3 ns
+              0.28 ns after the next edge  uncertainty at SS, minimum 0 and
+                                           10 ps uncertainty at FF
+============  ===========================  ================================
 
 A tester that drives at 1.5 ns and strobes at 8.5 ns keeps more than 1 ns from
 each bound.
 
 While it shifts, the tester holds the functional inputs and masks the
 functional outputs and ``clk_oam``. Nothing samples them, and they take the
-figures of the scan ports so that every port keeps a check. The outputs may
+figures of the scan ports so that each port keeps a check. The outputs may
 change 0.3 ns before the mean arrival. That allowance was sized on the first
 routed layout (run fxrx/09), where clk_scan reached the OAM and ring trees up
 to 300 ps before the clk_core registers. On the current layout only
@@ -687,8 +701,8 @@ of 0 with 106 ps to spare at FF.
 Scan pins of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Lockup latches at the top (``scan_entry_*``) drive every partition
-``scan_in`` and sample every partition ``scan_out`` except those of
+Lockup latches at the top (``scan_entry_*``) drive all partition
+``scan_in`` pins and sample all partition ``scan_out`` pins except those of
 ``u_intf3``, which reach the ``scan_out`` ports of the top through one
 buffer. The latches sit on the clk_core tree and are transparent while the
 clock is low, so each passes a new bit at the falling edge and holds the old
@@ -710,5 +724,5 @@ one until then.
 Port electrical assumptions
 ---------------------------
 
-Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives
-2 fF, at all corners.
+Each input is driven by a ``BUFx2_ASAP7_75t_R`` and each output drives 2 fF,
+at all corners.
