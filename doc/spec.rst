@@ -244,6 +244,15 @@ field                             meaning
 ``wrd_sof[b]``                    beat ``b`` is frame beat 4
 ================================  =================================
 
+Beat A (``first_data``, ``first_valid`` and ``first_start``) loads only at
+clk_core edges between clk_div2 edges, and its clock gate is closed at each
+clk_div2 edge (assertion ``beat_a_still_at_word_edge``). Its hold check into
+the word register is therefore taken against the clk_core edge after the word
+edge, with a one-cycle hold multicycle. While the partition's clk_core reset
+is asserted the gate opens at each edge, but beat A's valid and start are held
+low. The top, whose reset leads the partition's by one cycle, writes no word
+from it then.
+
 Top
 ---
 
@@ -566,11 +575,25 @@ plan 120 ps in the generator, 200 ps in the top's tree to a partition pin and
 200 ps inside the partition.
 
 The top's trees to a partition's three clock pins part after the generator,
-so their on-chip variation leaves up to about 57 ps between clk_core and a
-divided clock at the pins at SS (35 ps at FF). The partition times the hold
-checks between its clocks with 60 ps of uncertainty for that, in its own
-constraints and not in its timing views; flat timing of both levels checks
-the budget.
+so each crossing between those clocks inside the partition sees the on-chip
+variation of two separate trees. The partition times the hold checks of these
+crossings with an uncertainty for each direction, taken from the pin
+arrivals of the routed top at FF, where hold binds. The pin figure is the
+capturing clock's late arrival less the launching clock's early arrival.
+
+=========================  ==========  =====  ===========  =====
+crossing, ps               top's pins  clock  flat timing  total
+=========================  ==========  =====  ===========  =====
+clk_core to a divided one  22          10     8            40
+a divided one to clk_core  40          10     8            58
+=========================  ==========  =====  ===========  =====
+
+The 8 ps cover the difference between the partition's own timing and flat
+timing of the hierarchy. Crossings between clk_div2 and clk_div4 take 40 ps.
+At SS the pin differences are 46 and 62 ps, but each crossing in the
+partition holds there by more than 100 ps. The uncertainties stand in the
+partition's constraints and not in its timing views, because the top times
+its own trees. Flat timing of both levels checks the budget.
 
 Floorplan
 ---------
