@@ -715,11 +715,11 @@ Scan ports in functional mode
 
 In ``func`` nothing samples ``scan_out``, and ``scan_in`` reaches only
 deselected test inputs. ``scan_in`` takes the ingress figure of 400 ps.
-``scan_out`` keeps 400 ps and may change 200 ps before the clk_core mean
-arrival. Both ``scan_out`` figures were set on the layout of run fxrx/09, where
-a hold bound of 0 loaded the end of chain 0 with hold buffers until it missed
-setup, and no receiver stands behind them. The current layout meets a bound
-of 0 with 106 ps to spare at FF.
+``scan_out`` keeps 400 ps and a hold bound of 0, with no allowance. The first
+routed layout (run fxrx/09) had a 200 ps allowance there, because hold
+buffers for a bound of 0 made the end of chain 0 miss setup. The layout of
+run fxrx/13 meets a bound of 0 by 106 ps at FF, and the allowance has been
+dropped.
 
 Scan pins of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -735,14 +735,17 @@ one until then.
   chain ends in ``u_intf3``. The latches need the bit only by the falling
   edge, and they close 70 to 100 ps before the mean arrival in the partition,
   so a hold bound of 0 is safe.
-* In ``shift``, ``scan_in`` takes 3.0 ns and 0, but the latch changes it
-  5.07 to 5.13 ns after the mean arrival in the partition, about 2.1 ns later
-  than the figure. Flat timing of both levels times the real path, with
+* In ``shift``, ``scan_in`` takes 5.5 ns and 0. The latch passes the bit
+  while clk_scan is low, and it reaches ``scan_in`` 5.07 to 5.13 ns after the
+  mean arrival in the partition. The minimum stays at 0, below the latch's
+  opening edge. Flat timing of both levels gives the path through the latch
   4.3 ns of slack at SS.
-* In ``func``, both take 450 ps and 0, about half a clk_core period, when the
-  latches open. The latch output reaches ``scan_in`` 454 to 461 ps after the
-  mean arrival in the partition, slightly later than the figure, and flat timing
-  again times the real path (29 ps of slack at SS).
+* In ``func``, ``scan_in`` takes 500 ps and 0. The latch opens half a
+  clk_core period after the edge, and its output reaches ``scan_in`` 454 to
+  461 ps after the mean arrival in the partition (29 ps of slack at SS in
+  flat timing).
+* In ``func``, ``scan_out`` takes 450 ps and 0, about half a clk_core period,
+  when the latches open.
 
 Port electrical assumptions
 ---------------------------
