@@ -284,6 +284,17 @@ Clock generator
   they cannot shift and are left out of the scan chains, as are the reset
   synchronizer flops.
 
+The dividers are the sources of the divided clocks and stand outside the
+clk_core skew group. The generator's other clk_core registers (its reset
+synchronizers, ``divided_held``, ``phase_div2`` and ``restart_count``) are
+left out of the skew group as well, because they must run ahead of the clock
+muxes and of the dividers that they control. The crossing report
+(``make crossing-report``) lists each of them with its setup and hold slack,
+or its recovery and removal slack. The clears from ``divided_held`` into the
+divided clocks' reset synchronizers are asynchronous. They are timed by
+recovery and removal and are not data exchanges, so the 100 ps arrival limit
+between clocks does not apply to them.
+
 Resets
 ~~~~~~
 
@@ -573,6 +584,29 @@ Insertion delay at SS is at most 595 ps on clk_core and 714 ps on the divided
 clocks, from the clock port to the register pins inside the partitions. We
 plan 120 ps in the generator, 200 ps in the top's tree to a partition pin and
 200 ps inside the partition.
+
+Clock tree of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+* Leaf clusters hold at most 30 registers. Leaves of 50 crossbar hold
+  registers reached 61.3 ps of clock slew at TT (run fxrx/13), against the
+  60 ps limit.
+* The partitions' registers follow the SRAMs by the two steps, so the top's
+  registers must not lead the SRAMs, or the clk_core tree would span more
+  than its skew limit. Register leaves and clock gates of the top that lead
+  the SRAMs by more than 6 ps are delayed at the tree.
+* After detailed routing the steps are set again on the extracted wires. The
+  word step is aimed at 45 ps and the beat step at 24 ps, in the lower part of
+  their windows, because the partitions' clk_core registers are the last
+  clk_core sinks of all.
+* The ECO stage on the routed top mends each endpoint with less than 4 ps of
+  hold slack at SS or FF with one delay cell in front of it, where its setup
+  slack at SS is at least 40 ps. Hold is repaired on estimates before that,
+  and setting the steps on extracted wires moves a few endpoints by a
+  picosecond or two.
+
+Hold between the partition's clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's trees to a partition's three clock pins part after the generator,
 so each crossing between those clocks inside the partition sees the on-chip
