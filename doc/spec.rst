@@ -679,6 +679,21 @@ Its ingress pins are on the west edge, its word pins on the east edge, and
 its control, status, overhead and scan pins on the north and south edges.
 The top routes signals on M1 to M7, and M8 and M9 carry power.
 
+IR drop
+-------
+
+The static IR-drop limit is 3% per rail, taking 3 mW for each SRAM. The drops
+of the two levels add, so each level gets 1.5% of a rail. The partition's
+share is checked by its own sign-off run.
+
+The sign-off command's IR check of the top feeds each partition's whole
+current into one node, which is listed among the open items as a fault of
+the command. The top's share is therefore checked by ``make ir-fxrx``. It
+solves the top's grid with the workload's cell power, 3 mW for each SRAM and
+each partition's current drawn through its 11 M6 pin shapes a rail, fed
+along the top's M9 supply pins. It holds the top's drop to 1.5% and the sum
+with the partition's own drop to 3%.
+
 Modes
 -----
 
