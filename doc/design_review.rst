@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before the RTL was written, by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 the partition boundary and the corners, the clock and power plans, and the
-block's own hazards. A second review of the plan added cases S1 to S5. Cases
-P1 to P4 are findings of later work, which were reviewed in the same way. Each
+block's hazards. A second review of the plan added cases S1 to S5. Cases P1 to
+P4 are findings of later work, which were reviewed in the same way. Each
 finding below is fixed in the specification and covered by the bench run or
 flow run named in its row. Bench runs are named by their ``+test`` argument.
 

@@ -274,7 +274,7 @@ Clock generator
   one domain alone leaves ``clk_oam`` running.
 * The clk_core logic gets the divider phase from its own counter, reset
   with the dividers, so that each unit knows which clk_core edge is also a
-  clk_div2 and a clk_div4 edge. The SRAMs read at every clk_div2 edge and
+  clk_div2 and a clk_div4 edge. The SRAMs read at each clk_div2 edge and
   write at the clk_core edge after it.
 * The dividers are reset only while ``rst_core_n`` and ``rst_oam_n`` are both
   asserted. A reset of one domain alone leaves the divided clocks running.
@@ -622,12 +622,12 @@ clk_core to a divided one  22          10     8            40
 a divided one to clk_core  40          10     8            58
 =========================  ==========  =====  ===========  =====
 
-The 8 ps cover the difference between the partition's own timing and flat
-timing of the hierarchy. Crossings between clk_div2 and clk_div4 take 40 ps.
-At SS the pin differences are 46 and 62 ps, but each crossing in the
-partition holds there by more than 100 ps. The uncertainties stand in the
-partition's constraints and not in its timing views, because the top times
-its own trees. Flat timing of both levels checks the budget.
+The 8 ps cover the difference between the partition's timing and flat timing
+of the hierarchy. Crossings between clk_div2 and clk_div4 take 40 ps. At SS
+the pin differences are 46 and 62 ps, but each crossing in the partition holds
+there by more than 100 ps. The uncertainties stand in the partition's
+constraints and not in its timing views, because the top times those trees.
+Flat timing of both levels checks the budget.
 
 Floorplan
 ---------
@@ -684,7 +684,7 @@ IR drop
 
 The static IR-drop limit is 3% per rail, taking 3 mW for each SRAM. The drops
 of the two levels add, so each level gets 1.5% of a rail. The partition's
-share is checked by its own sign-off run.
+share is checked by the partition's sign-off run.
 
 The sign-off command's IR check of the top feeds each partition's whole
 current into one node, which is listed among the open items as a fault of
