@@ -115,10 +115,12 @@ set_input_delay {*}$div4 -min 0 [get_ports rst_div4_n]
 # scan inputs
 # In functional mode scan_en is low, so scan_in reaches only the first scan
 # flop's test input. The top's lockup latch in front of it opens half a
-# clk_core period after the edge and reaches this pin 454 to 461 ps after
-# this level's mean arrival.
+# clk_core period (444 ps) after its edge and reaches this pin 454 to 461 ps
+# after this level's mean arrival. The latch's clock leads this level's
+# registers by about 70 ps at SS, so the bit cannot change earlier than
+# 300 ps after this level's edge.
 set_input_delay {*}$core -max 500 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_input_delay {*}$core -min 300 [get_ports scan_in*]
 
 # scan outputs
 # In functional mode each chain ends on a clk_core register, and scan_out is

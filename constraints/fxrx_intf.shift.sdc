@@ -35,9 +35,11 @@ set outside [at_mean_arrival clk_scan]
 # clk_scan is low, 5.07 to 5.13 ns after this level's mean arrival, and
 # leaves either for the next latch or, from the southern partition, for the
 # tester's scan_out, which the tester strobes 3 ns ahead of its next edge.
-# The minimum stays at 0, below the latch's opening edge.
+# The latch opens at the falling edge, 5 ns after the rising one, and this
+# level's registers take clk_scan within 300 ps of the latch, so the bit
+# cannot change earlier than 4 ns after this level's edge.
 set_input_delay {*}$outside -max 5500 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 4000 [get_ports scan_in*]
 set_output_delay {*}$outside -max 3000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

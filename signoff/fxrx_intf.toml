@@ -40,6 +40,18 @@ modes = ["func"]
 input_ns = [0.0, 1.780]
 output_ns = [0.0, 1.780]
 
+# Scan inputs come from the top's lockup latches, which change only while
+# their clock is low (the partition's SDC derives both figures).
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.300, 0.500]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [4.0, 5.5]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
