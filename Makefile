@@ -1,7 +1,10 @@
 # Shanxite-FXRX build
 
 BUILD ?= build
-NUM_CORES ?= 8
+# The layouts repeat exactly only at one thread count, so every stage of the
+# flow runs on six. The sign-off runs take more jobs.
+NUM_CORES ?= 6
+SIGNOFF_JOBS ?= 12
 
 .PHONY: all help ci signoff layouts
 all: help
@@ -21,10 +24,15 @@ layouts:
 	$(MAKE) fxrx-signoff-files
 
 # The whole sign-off of the partition, then of the top, whose levels check
-# reads the partition's run
+# reads the partition's run, then the project's own checks of the routed
+# hierarchy. A level that is not signed off does not stop the rest; the
+# target fails at the end.
 signoff: layouts
-	signoff run signoff/fxrx_intf.toml -j $(NUM_CORES)
-	signoff run signoff/fxrx.toml -j $(NUM_CORES)
+	@status=0; \
+	signoff run signoff/fxrx_intf.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/fxrx.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) checks-routed || status=1; \
+	exit $$status
 
 -include tools/tools.mk
 -include flow/fxrx_intf.mk

@@ -39,6 +39,37 @@ scan-shift-fxrx_intf scan-shift-fxrx clock-report-fxrx_intf clock-report-fxrx fl
 checks: scan-shift-fxrx_intf reset-xcheck-fxrx_intf clock-report-fxrx_intf
 checks-fxrx: scan-shift-fxrx reset-xcheck-fxrx clock-report-fxrx flat-timing vt-share-all latency-fxrx
 
+# Every own check on the routed hierarchy, after the whole sign-off runs of
+# both levels, whose final netlists, parasitics and netlist simulations some
+# of them read. Each check runs whatever the others give; the target fails
+# if any of them fails, and names it.
+ROUTED_CHECKS = \
+  "floorplan-fxrx_intf fxrx_intf-check-floorplan" \
+  "floorplan-fxrx fxrx-check-floorplan" \
+  "scan-shift-fxrx_intf scan-shift-fxrx_intf INTF_SCAN_DB=$(INTF_DIR)/6_final.odb" \
+  "scan-shift-fxrx scan-shift-fxrx FXRX_SCAN_DB=$(FXRX_DIR)/6_final.odb INTF_SCAN_DB=$(INTF_DIR)/6_final.odb" \
+  "reset-fxrx_intf reset-xcheck-fxrx_intf INTF_RESET_NETLIST=$(INTF_SIGNOFF_OUT)/layout/final.v" \
+  "reset-fxrx reset-xcheck-fxrx FXRX_RESET_NETLIST=$(FXRX_SIGNOFF_OUT)/layout/final.v \
+    INTF_RESET_NETLIST=$(INTF_SIGNOFF_OUT)/layout/final.v" \
+  "clocks-and-crossings crossing-report" \
+  "flat-timing flat-timing" \
+  "vt-share vt-share-all FXRX_VT_DEF=$(FXRX_DIR)/6_final.def INTF_VT_DEF=$(INTF_DIR)/6_final.def" \
+  "latency latency-fxrx" \
+  "ir ir-fxrx" \
+  "endpoint-slack endpoint-slack-fxrx"
+
+.PHONY: checks-routed
+checks-routed:
+	@failed=""; \
+	for check in $(ROUTED_CHECKS); do \
+	  set -- $$check; name=$$1; shift; \
+	  echo "=== $$name: make $$*"; \
+	  if $(MAKE) --no-print-directory "$$@"; then echo "=== $$name: PASS"; \
+	  else echo "=== $$name: FAIL"; failed="$$failed $$name"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed"
+
 # CELL MODELS
 # The kit has behavioural models of its RVT cells only. LVT and SLVT cells
 # have the same functions, so their models are renamed copies made here.
