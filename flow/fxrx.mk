@@ -181,7 +181,8 @@ fxrx-final: $(FXRX_DIR)/6_final.def
 
 $(FXRX_STAMPS)/cts: FORCE | $(FXRX_DIR)/3_place.def
 	@$(STAMP) $@ --files $(FXRX_DIR)/3_place.odb $(FXRX_DIR)/3_place.sdc $(FXRX_SDC) flow/fxrx/config.mk \
-	  flow/fxrx/cts_pre.tcl flow/fxrx/cts_post.tcl flow/fxrx/clock_arrivals.tcl $(FXRX_INTF_CLOCK_REPORT) \
+	  flow/fxrx/cts_pre.tcl flow/fxrx/cts_post.tcl flow/fxrx/flat_margin.tcl flow/fxrx/clock_arrivals.tcl \
+	  $(FXRX_INTF_CLOCK_REPORT) \
 	  --text "$(FXRX_FAST_MACRO_LIBS)"
 
 $(FXRX_DIR)/4_cts.def: $(FXRX_STAMPS)/cts
@@ -193,7 +194,8 @@ $(FXRX_DIR)/4_cts.def: $(FXRX_STAMPS)/cts
 # Congestion and timing are judged here, before the detailed route.
 $(FXRX_STAMPS)/grt: FORCE | $(FXRX_DIR)/4_cts.def
 	@$(STAMP) $@ --files $(FXRX_DIR)/4_cts.odb $(FXRX_DIR)/4_cts.sdc flow/fxrx/config.mk \
-	  flow/fxrx/global_route_post.tcl flow/fxrx/clock_arrivals.tcl $(FXRX_INTF_CLOCK_REPORT)
+	  flow/fxrx/global_route_post.tcl flow/fxrx/flat_margin.tcl flow/fxrx/clock_arrivals.tcl \
+	  $(FXRX_INTF_CLOCK_REPORT)
 
 $(FXRX_DIR)/5_1_grt.def: $(FXRX_STAMPS)/grt
 	$(FXRX_FLOW) do-5_1_grt

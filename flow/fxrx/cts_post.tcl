@@ -93,6 +93,7 @@ utl::info FLW 988 "[llength $dividers] dividers clocked from the port by [get_fu
 # The constraints are read again now that the tree is built, so that port
 # delays count from the mean register clock arrival.
 read_sdc $::env(FXRX_CTS_SDC)
+source $::env(FXRX_FLOW_DIR)/flat_margin.tcl
 estimate_parasitics -placement
 source $::env(FXRX_FLOW_DIR)/clock_arrivals.tcl
 set inside [::arrivals::partition_insertion $::env(FXRX_INTF_CLOCK_REPORT)]

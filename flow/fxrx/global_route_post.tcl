@@ -1,6 +1,7 @@
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+source $::env(FXRX_FLOW_DIR)/flat_margin.tcl
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
