@@ -131,7 +131,7 @@ reset alone     seen at the ports
 
 Only ``rst_core_n`` and ``rst_oam_n`` asserted together stop the dividers.
 The outcome of each reset during a transfer, and of the first access after
-it, is given in :doc:`interface`.
+it, is given in the Interface document under Resets during transfers.
 
 Port budgets
 ------------

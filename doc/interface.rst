@@ -5,8 +5,8 @@ Shanxite-FXRX takes four 400G ingress streams on ``clk_core``, gives sixteen
 100-bit egress streams on ``clk_core``, offers the overhead words on an OAM
 port timed to the forwarded clock ``clk_oam``, and is configured through one
 node on a 16-bit register ring on ``clk_ring``. Behaviour behind the ports is
-in :doc:`spec`, and port budgets and tester timing are in
-:doc:`integration`.
+in the Shanxite-FXRX specification, and port budgets and tester timing are in
+the Integration notes.
 
 Top ports
 ---------
