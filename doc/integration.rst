@@ -221,10 +221,13 @@ Timing exceptions
 -----------------
 
 Each exception has its reason beside it in the constraints. A session on the
-routed databases of both levels (``make exception-paths``) finds every
-one of them matching paths or loads, except the case analysis on ``scan_mode``
-in the partition, whose port reaches no logic there. No level uses a
-multicycle path, a minimum delay or a clock group.
+routed databases of both levels (``make exception-paths``) found every one of
+them matching paths or loads on the layouts of records fxrx/13 and
+fxrx_intf/08, except the case analysis on ``scan_mode`` in the partition,
+whose port reaches no logic there. That session came before the partition's
+hold multicycle and its hold uncertainty per crossing. The multicycle from
+beat A is the only one in the block, and no level uses a minimum delay or a
+clock group.
 
 .. list-table::
    :header-rows: 1
@@ -241,9 +244,9 @@ multicycle path, a minimum delay or a clock group.
      - The dividers are clk_core registers, and a clock generated at their
        outputs stops the tree builder.
      - Edges coincide by construction. Flat timing of both levels (record
-       checks/09) times every crossing. The assertion ``phase_alternates``
-       (``fxrx_gearbox``) checks that the phase register alternates. No
-       assertion ties ``phase_div2`` to the clk_div2 edge itself.
+       checks/09) times every crossing. In ``fxrx_gearbox`` the assertion
+       ``phase_alternates`` checks that the phase register alternates, and
+       ``beat_a_still_at_word_edge`` that it agrees with every clk_div2 edge.
    * - clk_oam generated at its port
      - top
      - func
@@ -316,12 +319,29 @@ multicycle path, a minimum delay or a clock group.
      - func
      - The dividers sit at the top.
      - Flat timing of both levels (record checks/09).
-   * - 60 ps hold uncertainty between the three partition clocks
+   * - hold uncertainty of 40 ps from clk_core to a divided clock and
+       between the divided clocks, and 58 ps from a divided clock to clk_core
      - partition
      - func
-     - The trees of the top part after the generator, 57 ps apart at SS and
-       35 ps at FF.
-     - Flat timing of both levels (record checks/09).
+     - The top's trees to the three clock pins part after the generator. The
+       figures are derived in the specification's section Hold between the
+       partition's clocks, from the pin arrivals of the routed top at FF in
+       the clock-tree trial of record fxrx/14. The timing views leave them
+       out, because the top times its own trees.
+     - Flat timing of both levels, last run with the earlier single figure
+       of 60 ps (record checks/09).
+   * - one-cycle hold multicycle from beat A (``u_gearbox.first_*``) into
+       the word register (``u_gearbox.wrd_*``)
+     - partition
+     - func
+     - Beat A loads only at clk_core edges between clk_div2 edges, so its
+       hold check lies against the clk_core edge after the word edge.
+     - The assertion ``beat_a_still_at_word_edge`` (``fxrx_gearbox``) checks
+       that beat A's clock gate is closed at every clk_div2 edge, and fails
+       on a gearbox whose phase register is inverted (record fxrx_intf/09).
+       It is off under reset, when the gate opens at every edge. Beat A's
+       valid and start are then held low, and the top, whose reset leads the
+       partition's by one cycle, writes no word, as the constraints state.
    * - ingress minimum of -70 ps
      - partition
      - func
