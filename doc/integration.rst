@@ -149,7 +149,7 @@ ports                        mode   clock     max ns     min ns                 
 other ``oam_*`` out          func   clk_oam   1.4        0                           ``clk_oam`` pin
 ``ring_in``, ``ring_out``    func   clk_ring  2.0        0                           mean arrival
 ``scan_in`` in               func   clk_core  0.400      0                           mean arrival
-``scan_out`` out             func   clk_core  0.400      may change 0.2 ns early     mean arrival
+``scan_out`` out             func   clk_core  0.400      0                           mean arrival
 ``scan_in``, ``scan_out``    shift  clk_scan  3.0        0                           mean arrival
 other inputs                 shift  clk_scan  3.0        0                           mean arrival
 other outputs, ``clk_oam``   shift  clk_scan  3.0        may change 0.3 ns early     mean arrival
@@ -265,11 +265,6 @@ clock group.
      - Chain 0 starts on a clk_ring register, and the input carries data only
        in shift mode. Hold is kept.
      - Asynchronous crossing, bounded.
-   * - ``scan_out`` hold allowance of 0.2 ns
-     - top
-     - func
-     - Nothing samples ``scan_out`` in functional mode. Set on the layout.
-     - None needed, since nothing samples the port.
    * - ``set_max_delay 888.9`` and hold cut from the reset ports
      - top
      - func
@@ -407,8 +402,6 @@ Open items
   that drive them. The latches change the pin about 2.1 ns later than the shift
   figure and up to 11 ps later than the functional one. Flat timing covers
   the real paths.
-* The 0.2 ns hold allowance on ``scan_out`` in functional mode is no longer
-  needed on the current layout, which meets a bound of 0 by 106 ps at FF.
 * The top run counts 132.1 mW for the four partitions, against 84.1 mW from
   the partition run.
 * Every SRAM figure rests on the typical-only view of the kit with a 10%
