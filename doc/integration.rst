@@ -302,8 +302,8 @@ clock group.
        part of the scan state.
      - Missing. No check or assertion covers it, and the scan check shows
        only that no SRAM is on a chain.
-   * - shift budgets of 3.0 ns and the 0.3 ns allowance on functional
-       outputs
+   * - shift budgets of 3.0 ns, except at the partition's ``scan_in``, and
+       the 0.3 ns allowance on the top's functional outputs
      - both
      - shift
      - Derived from the tester in the specification.
@@ -354,11 +354,23 @@ clock group.
      - Registered on both sides, half the period each.
      - Inside clk_div4. The assertion ``offer_held`` (``fxrx_ohx``) checks
        that an offered word stands until taken.
-   * - other port budgets of the partition (control, status, resets, scan)
+   * - ``scan_in`` of the partition at 500 ps maximum and 300 ps minimum
+       (func), 5.5 ns maximum and 4 ns minimum (shift)
+     - partition
+     - func, shift
+     - Each pin is driven by a lockup latch at the top, which passes a new
+       bit only while its clock is low, so the bit changes late in the
+       cycle and never early. Both figures count from the latch, as derived
+       in the constraints, and the sign-off port rows of
+       ``signoff/fxrx_intf.toml`` hold the port check to them.
+     - Inside one clock. Flat timing of both levels times the paths through
+       the latches.
+   * - other port budgets of the partition (control, status, resets,
+       ``scan_out``)
      - partition
      - func
      - Derived from the floorplan of the top, each with its reason in the
-       constraints, and for the scan pins from the lockup latches.
+       constraints.
      - Each inside one clock. Flat timing (record checks/09).
 
 Hand-off views
@@ -398,10 +410,6 @@ Open items
 * Capture cycles under ``scan_mode`` are not constrained. In shift mode the
   divided and ring trees run 100 to 300 ps ahead of the ``clk_core`` tree,
   so hold between them is unchecked for a capture pulse on ``clk_scan``.
-* The ``scan_in`` budgets of the partition do not follow the lockup latches
-  that drive them. The latches change the pin about 2.1 ns later than the shift
-  figure and up to 11 ps later than the functional one. Flat timing covers
-  the real paths.
 * The top run counts 132.1 mW for the four partitions, against 84.1 mW from
   the partition run.
 * Every SRAM figure rests on the typical-only view of the kit with a 10%
