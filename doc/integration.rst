@@ -159,6 +159,15 @@ Every input is taken as driven by a ``BUFx2_ASAP7_75t_R`` and every output
 drives 2 fF. In functional mode nothing may sample ``scan_out``, and ``scan_in``
 must be held.
 
+The top's flow repairs ingress against 450 ps instead of 400 ps, after the
+clock tree and on global-route parasitics (``flow/fxrx/flat_margin.tcl``).
+Flat timing of the hierarchy counts the ingress budget from the mean arrival
+over the partitions' registers as well as the top's, and derates that
+reference late, so an ingress path that meets 400 ps in the top's own timing
+can miss it flat. The committed constraints, and with them the sign-off and
+the hand-off SDC, keep the specification's 400 ps, which is the figure the
+decoders must meet.
+
 Power and IR drop
 -----------------
 
@@ -406,7 +415,8 @@ Open items
 * Flat timing of both levels (record checks/09) leaves one egress port at
   -8.8 ps hold (SS) and one ingress port at -0.05 ps setup, because it takes
   the reference of the budgets over the partition registers as well. Both pass in
-  the sign-off run of the top.
+  the sign-off run of the top. The 50 ps ingress margin of the top's flow
+  came after those layouts.
 * Capture cycles under ``scan_mode`` are not constrained. In shift mode the
   divided and ring trees run 100 to 300 ps ahead of the ``clk_core`` tree,
   so hold between them is unchecked for a capture pulse on ``clk_scan``.
