@@ -386,22 +386,47 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of both levels from their routed databases
-into ``build/handoff/fxrx_intf/`` and ``build/handoff/fxrx/``. For each level
-``NAME`` it writes:
+into ``build/handoff/NAME/``, where ``NAME`` is ``fxrx_intf`` or ``fxrx``. The
+partition comes first, because the top's models read the partition's. For
+each level it writes:
 
 * ``NAME.gds``, the layout. The top GDS holds the partition layout four times
   and the SRAMs as empty cells, because the kit has no SRAM layout.
 * ``NAME.lef``, the abstract.
-* ``NAME_SS.lib``, ``NAME_TT.lib`` and ``NAME_FF.lib``, the timing models,
-  written from the functional constraints without driving cells. The models
-  of the top relate the OAM port to ``clk_oam``.
+* ``NAME_SS.lib``, ``NAME_TT.lib`` and ``NAME_FF.lib``, the timing models.
 * ``NAME.v``, the routed netlist with its scan chains.
 * ``NAME_SS.spef``, ``NAME_TT.spef`` and ``NAME_FF.spef``, the parasitics. The
   kit has one set of extraction rules, so the three hold the same extraction.
-* ``NAME.func.SS.sdc`` to ``NAME.shift.FF.sdc``, six files with the
-  constraints of each mode at each corner, in which the port budgets are
-  plain delays from that corner's mean clock arrivals.
+* ``NAME.MODE.CORNER.sdc``, the constraints, one file for each of the modes
+  ``func`` and ``shift`` at each of the corners SS, TT and FF.
 * ``views.txt``, a summary of the views.
+
+Each SDC holds the committed constraints of its mode, written out flat with
+their comments. The port budgets become plain delays that include the clock
+arrival of the routed layout at that corner, so the files hold figures of
+the layout and are written again after each rebuild.
+The partition's files keep its hold uncertainty per crossing and beat A's
+multicycle.
+
+Each Liberty model holds one corner and is written in a session of its own,
+from the functional constraints without driving cells. The partition's
+models also leave out the hold uncertainty between its clocks, because the
+top times its own trees. The top's models read the SRAM's typical view and
+the partition's model of the same corner.
+
+The OAM port's registers run on clk_div4 inside the top, so the model writer
+relates their arcs to ``clk_core``. The hand-off moves these arcs to
+``clk_oam``, less the delay of ``clk_oam`` from ``clk_core``, and gives
+``clk_oam`` that delay as an arc from ``clk_core``. Timers drop arcs that
+start at an output pin, so the top's models declare ``clk_oam`` inout to keep
+them. The LEF and the netlist keep it an output. Each top model is then
+timed in a wrapper, with ``clk_oam`` a generated clock on its pin and the
+1.4 ns OAM budgets against it, and the results stand in
+``forwarded_SS.txt``, ``forwarded_TT.txt`` and ``forwarded_FF.txt``.
+
+``make crossing-report`` writes the crossing report to
+``build/handoff/crossings/crossings.rpt``. It reads the routed top flat, with
+each partition's netlist and parasitics in place, at SS and FF.
 
 The SRAM abstract and Liberty come from the kit.
 
