@@ -30,7 +30,8 @@ Pin map
 -------
 
 Positions are the pin centres along the edge, in um from the south-west
-corner of the die, taken from the DEF of the routed top (``make pin-map``).
+corner of the die, taken from the DEF of the routed top of record fxrx/13
+(``make pin-map``).
 West and east pins are on M4, north and south pins on M5.
 
 =====  ===========================================  =====================
@@ -82,7 +83,8 @@ clk_oam   out    clk_div4 of the block             the OAM processor must run on
 * ``clk_core`` must come from the host-side PLL, because the ingress and egress
   ports are synchronous to it, with no crossing at the edge.
 * The port budgets count from the mean arrival of the clock at the port
-  registers of the block, which lies this far after the clock pin:
+  registers of the block, which lies this far after the clock pin on the
+  layout of record fxrx/13:
 
   ==========  ========  ========  ========
   clock       SS ns     TT ns     FF ns
@@ -172,8 +174,8 @@ Power and IR drop
 -----------------
 
 On the sustained workload of the testbench (test ``workload``, every ingress
-beat valid, 1,599.04 payload bits per cycle), the top run gives 227.1 mW at
-TT:
+beat valid, 1,599.04 payload bits per cycle), the top run (record fxrx/13)
+gives 227.1 mW at TT:
 
 ========================================  ==========
 part                                      mW
@@ -184,10 +186,10 @@ four partitions, as the top counts them   132.1
 total, of which leakage 2.4               227.1
 ========================================  ==========
 
-The partition run gives 21.0 mW for one copy on the same workload, so the
-four come to 84.1 mW there. We have not traced how the top run arrives at its
-figure for the partitions, so the chip should budget the larger total. At
-0.7 V that is 0.32 A in each rail.
+The partition run (record fxrx_intf/08) gives 21.0 mW for one copy on the
+same workload, so the four come to 84.1 mW there. We have not traced how the
+top run arrives at its figure for the partitions, so the chip should budget
+the larger total. At 0.7 V that is 0.32 A in each rail.
 
 The static IR-drop limit of 3% per rail is shared, since the drops of the two
 levels add: 1.5% inside a partition and 1.5% in the grid of the top. The
@@ -221,7 +223,8 @@ The tester must meet these rules while it shifts:
 * ``clk_scan`` runs at 10 ns, rising at 0 and falling at 5 ns.
 * ``scan_in`` changes only between 0.43 and 3.27 ns after the ``clk_scan``
   edge at the pin, and ``scan_out`` is strobed between 7.13 ns and the next
-  edge.
+  edge. These windows take the clock arrivals of the layout of record
+  fxrx/13.
 
 Capture cycles (``scan_en`` low under ``scan_mode``) have no constraints of
 their own, as listed under Open items.
@@ -433,18 +436,19 @@ The SRAM abstract and Liberty come from the kit.
 Open items
 ----------
 
-* The top is not signed off. Its sign-off is open on clock slew (19 register
-  clock pins at up to 61.3 ps against 60 ps at TT) and on IR drop, where the
-  check feeds the current of each partition into one node of an M6 strap and
-  reports 2.77%.
+* The top is not signed off. Its sign-off (record fxrx/13) is open on clock
+  slew (19 register clock pins at up to 61.3 ps against 60 ps at TT) and on IR
+  drop, where the check feeds the current of each partition into one node of
+  an M6 strap and reports 2.77%.
 * Flat timing of both levels (record checks/09) leaves one egress port at
   -8.8 ps hold (SS) and one ingress port at -0.05 ps setup, because it takes
   the reference of the budgets over the partition registers as well. Both pass in
   the sign-off run of the top. The 50 ps ingress margin of the top's flow
   came after those layouts.
 * Capture cycles under ``scan_mode`` are not constrained. In shift mode the
-  divided and ring trees run 100 to 300 ps ahead of the ``clk_core`` tree,
-  so hold between them is unchecked for a capture pulse on ``clk_scan``.
+  divided and ring trees ran up to 300 ps ahead of the ``clk_core`` tree on
+  the first routed layout (record fxrx/09), and hold between them is
+  unchecked for a capture pulse on ``clk_scan``.
 * The top run counts 132.1 mW for the four partitions, against 84.1 mW from
   the partition run.
 * Every SRAM figure rests on the typical-only view of the kit with a 10%
