@@ -784,15 +784,19 @@ one until then.
   chain ends in ``u_intf3``. The latches need the bit only by the falling
   edge, and they close 70 to 100 ps before the mean arrival in the partition,
   so a hold bound of 0 is safe.
-* In ``shift``, ``scan_in`` takes 5.5 ns and 0. The latch passes the bit
+* In ``shift``, ``scan_in`` takes 5.5 ns and 4 ns. The latch passes the bit
   while clk_scan is low, and it reaches ``scan_in`` 5.07 to 5.13 ns after the
-  mean arrival in the partition. The minimum stays at 0, below the latch's
-  opening edge. Flat timing of both levels gives the path through the latch
-  4.3 ns of slack at SS.
-* In ``func``, ``scan_in`` takes 500 ps and 0. The latch opens half a
-  clk_core period after the edge, and its output reaches ``scan_in`` 454 to
-  461 ps after the mean arrival in the partition (29 ps of slack at SS in
-  flat timing).
+  mean arrival in the partition. It opens at the falling edge, 5 ns after the
+  rising one, and the partition's registers take clk_scan within 300 ps of
+  the latch, so the bit cannot change earlier than 4 ns. Flat timing of both
+  levels gives the path through the latch 4.3 ns of slack at SS.
+* In ``func``, ``scan_in`` takes 500 ps and 300 ps. The latch opens half a
+  clk_core period (444 ps) after its edge, and its output reaches
+  ``scan_in`` 454 to 461 ps after the mean arrival in the partition (29 ps
+  of slack at SS in flat timing). The latch's clock leads the partition's
+  registers by about 70 ps at SS, so the bit cannot change earlier than
+  300 ps. With a minimum of 0, which no driver gives, the rebuilt partition
+  missed hold by 0.6 ps at FF from ``scan_in[2]`` (runs/fxrx_intf/09).
 * In ``func``, ``scan_out`` takes 450 ps and 0, about half a clk_core period,
   when the latches open.
 
