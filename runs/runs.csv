@@ -43,3 +43,4 @@ checks/09-flat-timing-routed,fxrx,flat timing,c0eb19a layouts,-0.05,,-8.8,,,,,"r
 checks/10-routed-top-checks,fxrx,clock report,c0eb19a layouts,,,,,,,,"clk_core tree 107.2 ps SS; insertion 558.3 ps; crossings 75.4 ps SS; SLVT 18.5%"
 checks/11-reset-xcheck-fxrx-routed,fxrx,reset check,c0eb19a layouts,,,,,,,,"35 control outputs known after reset on the routed netlists"
 fxrx/13-signoff-whole,fxrx,sign-off whole,d9c777f pending; c0eb19a layout,0.0,0.0,10.0,0,0,7543.3,58640,"SIGNOFF OPEN, 27 pass; open: ir (tool: single feed node, 2.77%), clocks (19 pins at up to 61.318 ps TT); 227.15 mW; latency 9 over relocks"
+checks/12-mutant-survivors,both,mutants,d7a9572,,,,,,,,"partition 29/30 and 20/20 (was 28/30, 17/20): 22, 91, 108, 109 caught in offsets, 16 argued equivalent; top 26/30 and 19/20 unchanged: 5, 7, 23, 106 argued equivalent, 4 open (long counter)"
