@@ -239,7 +239,7 @@ $(FXRX_DIR)/5_route.def: $(FXRX_STAMPS)/eco
 	  FILL_CELLS="$(FXRX_ECO_FILL_CELLS)" MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 \
 	  MAX_ROUTING_LAYER=M7 ROUTING_ADJUSTMENT=0.25 NUM_CORES=$(NUM_CORES) \
 	  $(call pnr_script,flow/fxrx/eco.tcl,$(FXRX_DIR)/logs/5_4_eco.log)
-	@grep -E "FLW-09(71|74|77|79|80|82|86|87|90)" $(FXRX_DIR)/logs/5_4_eco.log
+	@grep -E "FLW-09(71|74|77|79|80|82|86|87|90|92)" $(FXRX_DIR)/logs/5_4_eco.log
 	$(call fxrx_save,5_route)
 
 $(FXRX_STAMPS)/final: FORCE | $(FXRX_DIR)/5_route.def

@@ -14,6 +14,8 @@
 # had been, because these leaf nets are bound by their wires.
 #
 #
+# Ingress port buffers take the SLVT flavour, for flat timing (below).
+#
 # The stage also mends hold on the extracted wires: an endpoint under
 # ECO_HOLD_MARGIN ps of hold slack at SS or FF gets one delay cell in front
 # of it, where its setup slack at SS is at least ECO_HOLD_SETUP_ROOM ps. The
@@ -105,6 +107,30 @@ proc slew_violators {aim corner {clock_aim ""}} {
   }
   return $pins
 }
+
+# INGRESS PORT BUFFERS
+# Flat timing counts the ingress budget from a reference about 46 ps later
+# than the top's own, and an ingress path with 45.1 ps of slack in the top's
+# timing missed by 1.3 ps flat (runs/fxrx/14). Each ingress port's buffer
+# takes the fastest threshold flavour of its size, which keeps its footprint
+# and pins, so the routing stands.
+set swapped 0
+foreach bterm [$block getBTerms] {
+  if {![string match "ing*" [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem]} {
+      set touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+      $inst setDoNotTouch $touch
+      incr swapped
+    }
+  }
+}
+utl::info FLW 992 "ECO: $swapped ingress port buffers take the SLVT flavour."
 
 # DRIVERS TO BUFFER
 extract $work/eco_before.spef
