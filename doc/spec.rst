@@ -723,6 +723,14 @@ its pin. The scan ports, and all ports in ``shift``, have no figure from
 outside, so we derive theirs from the tester and from the lockup latches of
 the top. Arrivals and slacks below are those of the layout of run fxrx/13.
 
+Flat timing of the hierarchy counts each budget from the mean arrival over
+the registers of both levels, which at SS lies about 46 ps after the top's
+own mean, derated late against the partitions' capture clocks derated early.
+An ingress path with 45.1 ps of slack in the top's own timing missed by
+1.3 ps flat (runs/fxrx/14). The top's flow therefore repairs ingress against
+450 ps, and its ECO stage gives every ingress port buffer the SLVT flavour.
+The committed constraints keep 400 ps.
+
 Shift timing at the tester
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
