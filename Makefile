@@ -25,12 +25,13 @@ layouts:
 
 # The whole sign-off of the partition, then of the top, whose levels check
 # reads the partition's run, then the project's own checks of the routed
-# hierarchy. A level that is not signed off does not stop the rest; the
-# target fails at the end.
+# hierarchy. Each run writes its figures to runs/signoff.csv, to be
+# committed with the layouts' scripts. A level that is not signed off does
+# not stop the rest; the target fails at the end.
 signoff: layouts
 	@status=0; \
-	signoff run signoff/fxrx_intf.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/fxrx.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/fxrx_intf.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/fxrx.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) checks-routed || status=1; \
 	exit $$status
 
