@@ -285,13 +285,17 @@ Clock generator
   synchronizer flops.
 
 The dividers are the sources of the divided clocks and stand outside the
-clk_core skew group. The generator's other clk_core registers (its reset
-synchronizers, ``divided_held``, ``phase_div2`` and ``restart_count``) are
-left out of the skew group as well, because they must run ahead of the clock
-muxes and of the dividers that they control. The crossing report
-(``make crossing-report``) lists each of them with its setup and hold slack,
-or its recovery and removal slack. The clears from ``divided_held`` into the
-divided clocks' reset synchronizers are asynchronous. They are timed by
+clk_core skew group. ``divided_held`` stays beside them on the raw clk_core
+and outside the skew group too. It clears the divided clocks' reset
+synchronizers while the dividers are held, and the clear must end well
+before the first divided edge after a restart. At the root it leaves 264 ps
+of recovery slack at SS, and on the balanced tree it would be released about
+470 ps later, inside the synchronizers' recovery window. The generator's
+other registers (its reset synchronizers, ``phase_div2`` and
+``restart_count``) are on the balanced tree and in the skew group. The
+crossing report (``make crossing-report``) lists every generator register
+with its setup and hold slack, or its recovery and removal slack, at SS and
+FF. The clears from ``divided_held`` are asynchronous. They are timed by
 recovery and removal and are not data exchanges, so the 100 ps arrival limit
 between clocks does not apply to them.
 

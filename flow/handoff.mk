@@ -132,6 +132,7 @@ crossing-report:
 	  REPORT=$(CROSSING_DIR)/arrivals_$(corner).tsv \
 	  $(call pnr_script,scripts/clock_report.tcl,$(CROSSING_DIR)/arrivals_$(corner).log) && ) true
 	$(PYTHON) scripts/clock_report.py --ss $(CROSSING_DIR)/arrivals_SS.tsv --ff $(CROSSING_DIR)/arrivals_FF.tsv \
-	  --by-crossing --generator u_clkgen. --dividers 'u_clkgen\.divide[24]\b' --limit $(CROSSING_LIMIT) \
+	  --by-crossing --generator u_clkgen. --dividers 'u_clkgen\.divide[24]\b' \
+	  --root 'u_clkgen\.divided_held\b' --limit $(CROSSING_LIMIT) \
 	  --layout "fxrx $(HANDOFF_STAGE) ($$(stat -c %y $(HANDOFF_FXRX_DIR)/$(HANDOFF_STAGE).odb | cut -c1-16)), fxrx_intf $(HANDOFF_STAGE) ($$(stat -c %y $(HANDOFF_INTF_DIR)/$(HANDOFF_STAGE).odb | cut -c1-16))" \
 	  --report $(CROSSING_DIR)/crossings.rpt

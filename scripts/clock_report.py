@@ -116,6 +116,8 @@ def main():
     parser.add_argument("--by-crossing", action="store_true", help="group the top's pairs by crossing")
     parser.add_argument("--generator", help="name prefix of the clock generator's registers")
     parser.add_argument("--dividers", help="regular expression of the dividers' register names")
+    parser.add_argument("--root", help="regular expression of the generator's other registers on the raw "
+                                       "clock, which stay outside the skew group with the dividers")
     parser.add_argument("--layout", help="the layout the arrivals were read from")
     args = parser.parse_args()
 
@@ -132,17 +134,33 @@ def main():
     def is_divider(name):
         return bool(args.dividers) and re.match(args.dividers, name) is not None
 
+    def is_root(name):
+        return bool(args.root) and re.match(args.root, name) is not None
+
+    # Without --root every register of the generator stays outside the skew
+    # groups; with it, only the dividers and the registers it names.
+    def outside_skew(name):
+        if not in_generator(name):
+            return False
+        if args.root is None:
+            return True
+        return is_divider(name) or is_root(name)
+
     # SKEW AND INSERTION
-    if args.generator:
+    if args.generator and args.root is None:
         lines.append(f"The clock generator's registers ({args.generator}*) stand outside the skew groups: its")
         lines.append("dividers are the sources of the divided clocks, and its other registers are listed")
         lines.append("with their timed checks below.")
+    elif args.generator:
+        lines.append("The clock generator's dividers are the sources of the divided clocks and stand outside")
+        lines.append("the skew groups, with the registers beside them on the raw clock. The generator's other")
+        lines.append("registers are in the skew groups. All are listed with their timed checks below.")
     lines.append(f"{'clock':<10} {'corner':<6} {'sinks':>6} {'min ps':>8} {'max ps':>8} {'skew ps':>8}  verdict")
     extremes = []
     for clock in args.clocks:
         for corner, data in corners.items():
             sinks = sorted((late, name) for name, (pin_clock, _, late, _) in data["pins"].items()
-                           if pin_clock == clock and not in_generator(name))
+                           if pin_clock == clock and not outside_skew(name))
             arrivals = [late for late, _ in sinks]
             if not arrivals:
                 failures.append(f"{clock} reaches no register or SRAM at {corner}")
@@ -269,6 +287,9 @@ def main():
             if is_divider(name):
                 lines.append(f"{head}  source of a divided clock, outside the skew group")
                 continue
+            if is_root(name):
+                lines.append(f"{head}  on the raw clock beside the dividers, outside the skew group")
+                head = " " * len(head)
             timed = False
             for pin in sorted(pin for pin in corners["SS"]["checks"] if register(pin) == name):
                 port = pin.rsplit("/", 1)[-1]
