@@ -65,15 +65,6 @@ load_ff = 2
 input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
 
-# NAMES
-# Synthesis names one correlator count register by its flattened index
-# (u_corr.part_count[5][0][4] for the RTL's u_corr.part_count[5][19]), so
-# the RTL comparison finds no partner for it. The equivalence check proves
-# the final netlist against the synthesized one, and that one against the RTL.
-[[retimed]]
-registers = ["u_corr.part_count*"]
-reason = "synthesis names one correlator count register by its flattened index; the equivalence checks prove it"
-
 # STRUCTURE
 [[allow]]
 what = "latch"
