@@ -44,3 +44,7 @@ checks/10-routed-top-checks,fxrx,clock report,c0eb19a layouts,,,,,,,,"clk_core t
 checks/11-reset-xcheck-fxrx-routed,fxrx,reset check,c0eb19a layouts,,,,,,,,"35 control outputs known after reset on the routed netlists"
 fxrx/13-signoff-whole,fxrx,sign-off whole,d9c777f pending; c0eb19a layout,0.0,0.0,10.0,0,0,7543.3,58640,"SIGNOFF OPEN, 27 pass; open: ir (tool: single feed node, 2.77%), clocks (19 pins at up to 61.318 ps TT); 227.15 mW; latency 9 over relocks"
 checks/12-mutant-survivors,both,mutants,d7a9572,,,,,,,,"partition 29/30 and 20/20 (was 28/30, 17/20): 22, 91, 108, 109 caught in offsets, 16 argued equivalent; top 26/30 and 19/20 unchanged: 5, 7, 23, 106 argued equivalent, 4 open (long counter)"
+fxrx_intf/09-hold-budget,fxrx_intf,route,95805e8 constraints,28.1,0.0,0.3,,0,4368,,"hold budget per crossing and beat A multicycle: hold buffers 5288 to 4330, routed utilization 60.6% to 60.0%"
+fxrx/14-clock-tree,fxrx,sign-off timing,trial layout of 4910d4a's flow,0.0,,3.5,,,,58843,"leaves of 30: no clock pin over 57 ps at TT; clk_core spread 80.8 ps extracted, flat 87.9 ps; insertion 580.2 ps; flat ingress -1.3 ps before the SLVT port buffers"
+fxrx_intf/10-signoff-whole,fxrx_intf,sign-off whole,f986959 release run,37.7,0.0,8.3,,0,4342.6,30323,"26 pass; rtl: ERROR with [[retimed]], then OPEN on its tool: row (e8bf7fa); 20.93 mW; IR 0.40%; mutants 29/30 and 20/20"
+fxrx/15-signoff-whole,fxrx,sign-off whole,f986959 release run,0.0,0.0,2.5,,0,7622.1,57851,"27 pass; clocks pass (slew 38.5 ps TT); ir open (tool:); levels failed on the partition's first run; 227.28 mW"

@@ -4,33 +4,34 @@ fxrx,bench_latency_spread_cycles,0
 fxrx,bench_payload_bits_per_cycle,1599.04
 fxrx,bench_traffic_end_ns,30000.2
 fxrx,bench_traffic_start_ns,18179.2
-fxrx,cell_area_um2,7543.28
+fxrx,cell_area_um2,7622.07
 fxrx,core_area_um2,121989
 fxrx,die_area_um2,125063
 fxrx,excepted_endpoints,8578
 fxrx,exceptions,14
-fxrx,hold_slack_ns,0.01
+fxrx,hold_slack_ns,0.002514
 fxrx,max_delays_ns,5.8889
 fxrx,period_ns,0.8889
-fxrx,power_mw,227.149
+fxrx,power_mw,227.276
 fxrx,setup_slack_ns,0
 fxrx,synth_cells,19899
 fxrx,timed_endpoints,33901
-fxrx,wire_length_um,1.64538e+06
+fxrx,wire_length_um,1.63326e+06
 fxrx_intf,bench_latency_cycles,9
 fxrx_intf,bench_latency_spread_cycles,0
 fxrx_intf,bench_payload_bits_per_cycle,1599.04
 fxrx_intf,bench_traffic_end_ns,30000.2
 fxrx_intf,bench_traffic_start_ns,18179.2
-fxrx_intf,cell_area_um2,4407.39
+fxrx_intf,cell_area_um2,4342.55
 fxrx_intf,core_area_um2,7321.55
 fxrx_intf,die_area_um2,7719.53
-fxrx_intf,excepted_endpoints,0
-fxrx_intf,exceptions,4
-fxrx_intf,hold_slack_ns,0.007885
+fxrx_intf,excepted_endpoints,402
+fxrx_intf,exceptions,5
+fxrx_intf,hold_slack_ns,0.008348
+fxrx_intf,multicycles,1
 fxrx_intf,period_ns,0.8889
-fxrx_intf,power_mw,21.0259
-fxrx_intf,setup_slack_ns,0.032468
+fxrx_intf,power_mw,20.9291
+fxrx_intf,setup_slack_ns,0.037743
 fxrx_intf,synth_cells,22722
 fxrx_intf,timed_endpoints,21960
-fxrx_intf,wire_length_um,206568
+fxrx_intf,wire_length_um,205847

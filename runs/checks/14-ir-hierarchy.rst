@@ -51,9 +51,11 @@ Figures
 
 On the layout of record 13, with the partition's 21.03 mW and 0.348%:
 
-=====  ==========  ===============  ==============  ======================
-rail   top cells   partition pins   top (limit 1.5)  with the partition (3)
-=====  ==========  ===============  ==============  ======================
-VDD    0.986%      1.158%           1.158%          1.506%
-VSS    0.893%      0.912%           0.912%          1.260%
-=====  ==========  ===============  ==============  ======================
+=====  =========  ==============  ===============  ====================
+rail   top cells  partition pins  top, limit 1.5%  with the partition
+=====  =========  ==============  ===============  ====================
+VDD    0.986%     1.158%          1.158%           1.506% (limit 3%)
+VSS    0.893%     0.912%          0.912%           1.260% (limit 3%)
+=====  =========  ==============  ===============  ====================
+
+On the release layout the check gives 1.152% and 1.554% (VDD), record 16.

@@ -20,8 +20,17 @@ SLVT flavour).
    SIGNOFF FAIL fxrx (not signed off): 27 passed; failed: levels; open: ir
 
 ``levels`` failed on the partition's run of the same ``make signoff``,
-which had ended in an error of its rtl check (runs/fxrx_intf/10). The
-clock slew item of record 13 is closed:
+which had ended in an error of its rtl check (runs/fxrx_intf/10). Once the
+partition's run was repeated with the rtl check's ``tool:`` row (SIGNOFF
+OPEN), ``signoff run signoff/fxrx.toml --only levels`` (08:30) gave:
+
+.. code-block:: text
+
+   OPEN  levels       0 of 1 items passed, 22 s
+         fail fxrx_intf: build/signoff/fxrx_intf/report.json says OPEN [open: listed at the block's level]
+
+The top's release figures therefore stand at 27 checks passed and two open,
+both on faults of the command. The clock slew item of record 13 is closed:
 
 .. code-block:: text
 

@@ -1,5 +1,5 @@
 Partition: release run, SIGNOFF OPEN on the rtl check's register pairing
-=========================================================================
+==========================================================================
 
 ``make signoff`` from a clean checkout of commit f986959 (build folder empty
 at the start), partition run ``signoff run signoff/fxrx_intf.toml --record
@@ -68,5 +68,14 @@ ends as the row says:
          note: 3 registers of the final netlist have no partner: scan_lockup_0_0, scan_lockup_1_1, u_corr.part_count[5][0][4]
    SIGNOFF PARTIAL fxrx_intf (not signed off): 0 passed; open: rtl
 
-With that, the partition's release figures stand at 26 checks passed and one
-open on a fault of the command.
+The whole run was then repeated at commit e8bf7fa on the same layout
+(``signoff run signoff/fxrx_intf.toml --record -j 12``, 08:02 to 08:29), so
+that the top's ``levels`` check reads a run with the row:
+
+.. code-block:: text
+
+   OPEN  rtl          4 of 5 items passed, 1165 s
+   PASS  mutants      2 of 2 items passed, 1490 s
+   SIGNOFF OPEN fxrx_intf (not signed off): 26 passed; open: rtl
+
+Its 18 recorded figures equal those of the 06:31 run.
