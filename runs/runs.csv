@@ -48,3 +48,4 @@ fxrx_intf/09-hold-budget,fxrx_intf,route,95805e8 constraints,28.1,0.0,0.3,,0,436
 fxrx/14-clock-tree,fxrx,sign-off timing,trial layout of 4910d4a's flow,0.0,,3.5,,,,58843,"leaves of 30: no clock pin over 57 ps at TT; clk_core spread 80.8 ps extracted, flat 87.9 ps; insertion 580.2 ps; flat ingress -1.3 ps before the SLVT port buffers"
 fxrx_intf/10-signoff-whole,fxrx_intf,sign-off whole,f986959 release run,37.7,0.0,8.3,,0,4342.6,30323,"26 pass; rtl: ERROR with [[retimed]], then OPEN on its tool: row (e8bf7fa); 20.93 mW; IR 0.40%; mutants 29/30 and 20/20"
 fxrx/15-signoff-whole,fxrx,sign-off whole,f986959 release run,0.0,0.0,2.5,,0,7622.1,57851,"27 pass; clocks pass (slew 38.5 ps TT); ir open (tool:); levels failed on the partition's first run; 227.28 mW"
+checks/16-routed-checks,both,own checks,f986959 release layouts,0.0,,-9.2,,,,,"scan shift, reset, SLVT 17.9%, latency 9, IR 1.152%/1.554%, floorplan pass; clk_core skew 93.4 ps, insertion 600.0 ps (5 over); flat egress hold -9.2 ps FF"
