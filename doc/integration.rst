@@ -7,9 +7,10 @@ copies of one hardened partition, ``fxrx_intf``, and sixteen
 host side of the DSP, with the FEC decoders abutting its west edge and the
 deframers across a channel on its east edge.
 
-Figures below come from the whole sign-off runs of record fxrx/13 (top) and
-fxrx_intf/08 (partition), whose values stand in ``runs/signoff.csv``, unless a
-line names another record. Figures that rest on the typical-only SRAM view
+Figures below come from the release run of commit f986959, that is the whole
+sign-off runs of records fxrx/15 (top) and fxrx_intf/10 (partition), whose
+values stand in ``runs/signoff.csv``, and the own checks of the released
+layouts (record checks/16), unless a line names another record. Figures that rest on the typical-only SRAM view
 are estimates. The block is not signed off, and the open items are listed at
 the end.
 
@@ -30,8 +31,8 @@ Pin map
 -------
 
 Positions are the pin centres along the edge, in um from the south-west
-corner of the die, taken from the DEF of the routed top of record fxrx/13
-(``make pin-map``).
+corner of the die, taken from the DEF of the routed top of the release run
+(record fxrx/15, ``make pin-map``).
 West and east pins are on M4, north and south pins on M5.
 
 =====  ===========================================  =====================
@@ -84,24 +85,25 @@ clk_oam   out    clk_div4 of the block             the OAM processor must run on
   ports are synchronous to it, with no crossing at the edge.
 * The port budgets count from the mean arrival of the clock at the port
   registers of the block, which lies this far after the clock pin on the
-  layout of record fxrx/13:
+  layout of the release run (record fxrx/15):
 
   ==========  ========  ========  ========
   clock       SS ns     TT ns     FF ns
   ==========  ========  ========  ========
-  clk_core    0.440     0.329     0.270
-  clk_div2    0.479     0.351     0.281
-  clk_div4    0.471     0.342     0.273
-  clk_ring    0.201     0.155     0.130
-  clk_scan    0.429     0.324     0.266
+  clk_core    0.491     0.368     0.301
+  clk_div2    0.489     0.357     0.285
+  clk_div4    0.486     0.360     0.292
+  clk_ring    0.215     0.163     0.135
+  clk_scan    0.483     0.362     0.296
   ==========  ========  ========  ========
 
   The chip clock tree must therefore reach ``clk_core`` at the block that
   much earlier than it reaches the decoder and deframer registers that the
   ports exchange data with.
 * ``clk_oam`` is clk_div4 forwarded through a clock gate to the south edge. It
-  leaves the pin 0.63 to 0.72 ns after the ``clk_core`` edge at SS and 0.37 to
-  0.42 ns at FF (timing of the layout of record fxrx/13). The OAM budgets
+  leaves the pin 0.63 to 0.66 ns after the ``clk_core`` edge at SS and 0.38 to
+  0.40 ns at FF (the top's hand-off models of the release layout, record
+  checks/15). The OAM budgets
   count from this pin, so the clock insertion inside the processor
   comes out of its 1.4 ns.
 * ``clk_oam`` is low while ``rst_core_n`` and ``rst_oam_n`` are both asserted
