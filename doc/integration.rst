@@ -10,9 +10,9 @@ deframers across a channel on its east edge.
 Figures below come from the release run of commit f986959, that is the whole
 sign-off runs of records fxrx/15 (top) and fxrx_intf/10 (partition), whose
 values stand in ``runs/signoff.csv``, and the own checks of the released
-layouts (record checks/16), unless a line names another record. Figures that rest on the typical-only SRAM view
-are estimates. The block is not signed off, and the open items are listed at
-the end.
+layouts (record checks/16), unless a line names another record. Figures that
+rest on the typical-only SRAM view are estimates. The block is not signed
+off, and the open items are listed at the end.
 
 Block
 -----
@@ -176,32 +176,41 @@ Power and IR drop
 -----------------
 
 On the sustained workload of the testbench (test ``workload``, every ingress
-beat valid, 1,599.04 payload bits per cycle), the top run (record fxrx/13)
-gives 227.1 mW at TT:
+beat valid, 1,599.04 payload bits per cycle), the top run (record fxrx/15)
+gives 227.3 mW at TT:
 
 ========================================  ==========
 part                                      mW
 ========================================  ==========
-cells of the top                          42.4
-sixteen SRAMs (3.29 mW each, estimate)    52.7
-four partitions, as the top counts them   132.1
-total, of which leakage 2.4               227.1
+cells of the top                          43.0
+sixteen SRAMs (3.29 mW each, estimate)    52.6
+four partitions, as the top counts them   131.7
+total, of which leakage 2.3               227.3
 ========================================  ==========
 
-The partition run (record fxrx_intf/08) gives 21.0 mW for one copy on the
-same workload, so the four come to 84.1 mW there. We have not traced how the
+The partition run (record fxrx_intf/10) gives 20.93 mW for one copy on the
+same workload, so the four come to 83.7 mW there. We have not traced how the
 top run arrives at its figure for the partitions, so the chip should budget
 the larger total. At 0.7 V that is 0.32 A in each rail.
 
 The static IR-drop limit of 3% per rail is shared, since the drops of the two
 levels add: 1.5% inside a partition and 1.5% in the grid of the top. The
-partition run gives 0.35% (``VDD``, 0.33% ``VSS``). The top run gives 0.90%
-(``VDD``) and 0.86% (``VSS``) at its cells, and the sum with the partition
-figure is 1.25%. The IR check of the top is open, because it feeds the
-current of each partition into one node (see Open items). The top figure
-takes 3 mW for each SRAM. Both figures take ideal supplies at the pins, which
-are the 19 M9 straps of each rail at the top and the 11 M6 shapes of each rail
-at a partition.
+partition run gives 0.40% in each rail. The IR check of the top's sign-off
+is open, because it feeds the current of each partition into one node (see
+Open items), so the top's figures come from ``make ir-fxrx`` (record
+checks/14), which draws each partition's current through the pin shapes of
+its abstract. On the release layout (record checks/16) it gives:
+
+=====  =========  ==============  ======================
+rail   top cells  partition pins  with the partition
+=====  =========  ==============  ======================
+VDD    1.053%     1.152%          1.554%
+VSS    0.861%     0.908%          1.309%
+=====  =========  ==============  ======================
+
+The top figures take 3 mW for each SRAM. Both levels take ideal supplies at
+their pins, which are the 19 M9 straps of each rail at the top and the 11 M6
+shapes of each rail at a partition.
 
 The chip grid must therefore feed every M9 strap of both rails along its
 whole length and carry 0.32 A in each rail. Its own drop up to the straps is
