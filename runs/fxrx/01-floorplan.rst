@@ -16,17 +16,17 @@ Heights: four partitions of 62.1 and three channels of 10.26 make a column of
 279.18 um, and the north and south margins of 9.72 um bring the core to
 298.62 um (553 rows). A core margin of 2.16 um gives the die.
 
-========================  ================  ================
-figure                    stand-in          placed abstract
-========================  ================  ================
-partition                 115.02 x 56.16    124.308 x 62.1
-die                       403.5 x 279.2     412.83 x 302.94
-aspect                    1.45              1.36
-band pitch                66.42             72.36
-strip between SRAM rows   19.62             25.56
-channel between partitions 10.26            10.26
-SRAM pin channel          16.2              16.2
-========================  ================  ================
+================================  ================  ================
+figure                            stand-in          placed abstract
+================================  ================  ================
+partition                         115.02 x 56.16    124.308 x 62.1
+die                               403.5 x 279.2     412.83 x 302.94
+aspect                            1.45              1.36
+band pitch                        66.42             72.36
+strip between SRAM rows           19.62             25.56
+channel between partitions        10.26             10.26
+SRAM pin channel                  16.2              16.2
+================================  ================  ================
 
 Each band is centred on its partition, so the SRAM rows stay level with the
 partition that writes them. The aspect stays within 1.2 to 1.5 and the

@@ -65,18 +65,18 @@ buffers. ``cts_post.tcl`` then:
 Results
 -------
 
-=============================  ===============  ===============
-figure (SS, placement)         stock, -max_skew final
-=============================  ===============  ===============
-clk_core top registers (ps)    422 to 446       465 to 497
-SRAM clock pins (ps)           off the net      478 to 497
-partition word registers (ps)  913              527
-SRAM to word step (ps)         n/a              42.5
-word to beat step (ps)         -466             39.5
-clk_core spread (ps)           n/a              103.9
-setup / hold worst (ps)        n/a              0.0 / +7.1
-cells                          n/a              62,054
-=============================  ===============  ===============
+=============================  ======================  ===============
+figure (SS, placement)         stock, -max_skew        final
+=============================  ======================  ===============
+clk_core top registers (ps)    422 to 446              465 to 497
+SRAM clock pins (ps)           off the net             478 to 497
+partition word registers (ps)  913                     527
+SRAM to word step (ps)         n/a                     42.5
+word to beat step (ps)         -466                    39.5
+clk_core spread (ps)           n/a                     103.9
+setup / hold worst (ps)        n/a                     0.0 / +7.1
+cells                          n/a                     62,054
+=============================  ======================  ===============
 
 The beat step after the repair lies above its window on purpose: global
 routing and extraction move the steps again, and they are set on those

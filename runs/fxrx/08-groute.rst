@@ -50,16 +50,16 @@ On the final tree (muxes fixed in place, record 09)::
   worst slack max -1.32
   worst slack min 8.34
 
-=============================  ============  ==============
-figure                         placement 03  global route
-=============================  ============  ==============
-overflow over the adjustment   254           401 (all on free tracks)
-setup worst, SS (ps)           +43.3 (ideal) -1.3
-hold worst (ps)                +22.6 (ideal) +8.3
-hold buffers added here        n/a           2,536
-cells                          57,124        64,622
-SLVT share                     17.4%         20.0%
-=============================  ============  ==============
+=============================  ==================  ========================
+figure                         placement 03        global route
+=============================  ==================  ========================
+overflow over the adjustment   254                 401 (all on free tracks)
+setup worst, SS (ps)           +43.3 (ideal)       -1.3
+hold worst (ps)                +22.6 (ideal)       +8.3
+hold buffers added here        n/a                 2,536
+cells                          57,124              64,622
+SLVT share                     17.4%               20.0%
+=============================  ==================  ========================
 
 The steps above are global-route estimates, aimed at 6 and 37 ps. The word
 step stopped at 19 ps, where the chains in front of the clk_div2 pins had
