@@ -232,10 +232,10 @@ The tester must meet these rules while it shifts:
 * ``clk_core`` is held low and the functional inputs steady, and the
   functional outputs and ``clk_oam`` are masked.
 * ``clk_scan`` runs at 10 ns, rising at 0 and falling at 5 ns.
-* ``scan_in`` changes only between 0.43 and 3.27 ns after the ``clk_scan``
-  edge at the pin, and ``scan_out`` is strobed between 7.13 ns and the next
-  edge. These windows take the clock arrivals of the layout of record
-  fxrx/13.
+* ``scan_in`` changes only between 0.48 and 3.30 ns after the ``clk_scan``
+  edge at the pin, and ``scan_out`` is strobed between 7.18 ns and the next
+  edge. These windows take the clock arrivals of the layout of the release
+  run (record fxrx/15).
 
 Capture cycles (``scan_en`` low under ``scan_mode``) have no constraints of
 their own, as listed under Open items.
@@ -447,20 +447,28 @@ The SRAM abstract and Liberty come from the kit.
 Open items
 ----------
 
-* The top is not signed off. Its sign-off (record fxrx/13) is open on clock
-  slew (19 register clock pins at up to 61.3 ps against 60 ps at TT) and on IR
-  drop, where the check feeds the current of each partition into one node of
-  an M6 strap and reports 2.77%.
-* Flat timing of both levels (record checks/09) leaves one egress port at
-  -8.8 ps hold (SS) and one ingress port at -0.05 ps setup, because it takes
-  the reference of the budgets over the partition registers as well. Both pass in
-  the sign-off run of the top. The 50 ps ingress margin of the top's flow
-  came after those layouts.
+* Neither level is signed off. The top's release run (record fxrx/15)
+  passes 27 checks and leaves two open on faults of the command. Its IR
+  check feeds the current of each partition into one node of an M6 strap and
+  reports 2.67% (``VDD``) and 2.76% (``VSS``), and its ``levels`` check reads
+  the partition's open verdict. The partition's run (record fxrx_intf/10) is
+  open on its rtl check, which pairs one correlator register
+  (``u_corr.hit[5]``) wrongly, while the routed netlist is proved equal to
+  the RTL. Clock slew at the top is 38.5 ps at TT, within its 60 ps.
+* The insertion delay of ``clk_core`` on the flat hierarchy is 600.0 ps at
+  SS, against the specification's 595 ps, at the latest register of
+  ``u_intf1`` (crossing report, record checks/16). Its skew of 93.4 ps and
+  every crossing (53.8 ps at most) are within 100 ps.
+* Flat timing of both levels (record checks/16) leaves one egress port
+  (``egr8_data[20]``) at -9.2 ps hold at FF, because it takes the reference
+  of the budgets over the partition registers as well. The top's own timing
+  holds the egress ports by 35.9 ps at FF. Ingress meets setup flat, with the
+  50 ps ingress margin of the top's flow and its SLVT port buffers.
 * Capture cycles under ``scan_mode`` are not constrained. In shift mode the
   divided and ring trees ran up to 300 ps ahead of the ``clk_core`` tree on
   the first routed layout (record fxrx/09), and hold between them is
   unchecked for a capture pulse on ``clk_scan``.
-* The top run counts 132.1 mW for the four partitions, against 84.1 mW from
+* The top run counts 131.7 mW for the four partitions, against 83.7 mW from
   the partition run.
 * Every SRAM figure rests on the typical-only view of the kit with a 10%
   derate, and the SRAMs have no layout for DRC or LVS.
