@@ -79,3 +79,21 @@ that the top's ``levels`` check reads a run with the row:
    SIGNOFF OPEN fxrx_intf (not signed off): 26 passed; open: rtl
 
 Its 18 recorded figures equal those of the 06:31 run.
+
+Release bars
+------------
+
+``signoff run signoff/fxrx_intf.toml --release`` on the same layout (commit
+e8bf7fa's files, 08:41 to 09:05), where nothing may be open:
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 5 items passed, 1075 s
+         fail registers: 1 of 5017 registers' next states differ from the RTL: u_corr.hit[5] [open: tool: ...]
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL fxrx_intf (not signed off): 27 passed; failed: rtl
+
+The record check compared the run's figures with runs/signoff.csv and found
+all 20 within their bounds. The top's release run was not made: its IR row
+is open on the same kind of fault and its ``levels`` check follows the
+partition, so its verdict cannot be PASS either.
