@@ -49,3 +49,4 @@ fxrx/14-clock-tree,fxrx,sign-off timing,trial layout of 4910d4a's flow,0.0,,3.5,
 fxrx_intf/10-signoff-whole,fxrx_intf,sign-off whole,f986959 release run,37.7,0.0,8.3,,0,4342.6,30323,"26 pass; rtl: ERROR with [[retimed]], then OPEN on its tool: row (e8bf7fa); 20.93 mW; IR 0.40%; mutants 29/30 and 20/20"
 fxrx/15-signoff-whole,fxrx,sign-off whole,f986959 release run,0.0,0.0,2.5,,0,7622.1,57851,"27 pass; clocks pass (slew 38.5 ps TT); ir open (tool:); levels failed on the partition's first run; 227.28 mW"
 checks/16-routed-checks,both,own checks,f986959 release layouts,0.0,,-9.2,,,,,"scan shift, reset, SLVT 17.9%, latency 9, IR 1.152%/1.554%, floorplan pass; clk_core skew 93.4 ps, insertion 600.0 ps (5 over); flat egress hold -9.2 ps FF"
+checks/17-ci-time,both,ci,8af76cb,,,,,,,,"13 passed in 21 min 50 s on a clean checkout, partition sign-off running beside it for 9 minutes; 20 min 59 s at 02b6419"
