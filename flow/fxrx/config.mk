@@ -91,11 +91,15 @@ export FXRX_LEAF_WINDOW       = 6
 # at the middle of its window. After detailed routing, each step is set on extracted
 # wires by threshold flavour swaps of the delay buffers (route_post.tcl), to
 # an aim in the lower part of its window, since the partitions' clk_core
-# registers are the last clk_core sinks of all.
+# registers are the last clk_core sinks of all and set the insertion delay.
+# The beat step is held to 21 to 25 ps there: at 24 +/- 3 ps, u_intf3's beats
+# came 27.0 ps after its words and its latest register 591.0 ps after the
+# clk_core port at SS (limit 595).
 export FXRX_ROUTED_WORD_STEP = 12
 export FXRX_ROUTED_BEAT_STEP = 34
 export FXRX_WORD_AIM         = 45
-export FXRX_BEAT_AIM         = 24
+export FXRX_BEAT_AIM         = 23
+export FXRX_ROUTED_TOLERANCE = 2
 export FXRX_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L \
   BUFx4_ASAP7_75t_SL
 # Hold is repaired with 10 ps in hand; 5 ps left a scan hop 4 ps short once

@@ -22,10 +22,19 @@
 # flow repairs hold on estimates, and the clock steps set on extracted wires
 # move a few endpoints by a picosecond or two.
 #
+# Egress ports get ECO_PORT_HOLD_PS of hold slack at FF in the top's own
+# timing: flat timing of the hierarchy counts the egress budget from a
+# reference about 45 ps later, and the port held by 35.9 ps here missed by
+# 9.2 ps flat on the release layout of f986959. A port under the aim gets
+# as many delay cells in front of it as ECO_PORT_CELL_PS, the least that one
+# cell adds at FF, calls for, where its setup slack at SS leaves
+# ECO_HOLD_SETUP_ROOM ps plus ECO_PORT_CELL_SETUP_PS for each cell.
+#
 # Environment: DB_IN, DB_OUT, SDC, LIB_FILES (slow corner), TYPICAL_LIB_FILES,
 # FAST_LIB_FILES, RC_SCRIPT, RCX_RULES, SLEW_LIMIT_PS, ECO_SLEW_MARGIN,
 # CLOCK_SLEW_LIMIT_PS, ECO_CLOCK_MARGIN, ECO_BUFFER, ECO_HOLD_MARGIN,
-# ECO_HOLD_SETUP_ROOM, ECO_HOLD_CELL, FILL_CELLS, WORK_DIR, NUM_CORES,
+# ECO_HOLD_SETUP_ROOM, ECO_HOLD_CELL, ECO_PORTS, ECO_PORT_HOLD_PS,
+# ECO_PORT_CELL_PS, ECO_PORT_CELL_SETUP_PS, FILL_CELLS, WORK_DIR, NUM_CORES,
 # MIN_ROUTING_LAYER, MIN_CLK_ROUTING_LAYER, MAX_ROUTING_LAYER,
 # ROUTING_ADJUSTMENT.
 
@@ -87,6 +96,48 @@ proc hold_endpoints {margin room} {
     }
   }
   return $found
+}
+
+# {port cells} for each output port of PATTERN under AIM ps of hold slack at
+# FF, with the number of delay cells it takes
+proc port_hold {pattern aim step room step_setup} {
+  set found {}
+  foreach port [get_ports $pattern] {
+    if {[get_property $port direction] ne "output"} {
+      continue
+    }
+    set path [lindex [find_timing_paths -path_delay min -corner fast -to $port] 0]
+    if {$path eq ""} {
+      utl::error FLW 963 "ECO: port [get_full_name $port] has no hold check at FF."
+    }
+    set slack [get_property $path slack]
+    if {$slack >= $aim} {
+      continue
+    }
+    set cells [expr {int(ceil(($aim - $slack) / $step))}]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $port] 0] slack]
+    if {$setup eq "" || $setup < $room + $cells * $step_setup} {
+      utl::warn FLW 964 [format "ECO: port %s holds by %.1f ps and has only %s ps of setup room." \
+        [get_full_name $port] $slack $setup]
+      continue
+    }
+    lappend found [list [get_full_name $port] $cells]
+  }
+  return $found
+}
+
+proc port_hold_worst {pattern} {
+  set worst 1e9
+  foreach port [get_ports $pattern] {
+    if {[get_property $port direction] ne "output"} {
+      continue
+    }
+    set path [lindex [find_timing_paths -path_delay min -corner fast -to $port] 0]
+    if {$path ne ""} {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
 }
 
 # The pins whose slew is above the aim at a corner, from the report of
@@ -168,7 +219,15 @@ set hold_pins [hold_endpoints $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_SETUP_ROOM
 set hold_before [sta::worst_slack_cmd min]
 utl::info FLW 987 [format "ECO: %d endpoints under %s ps of hold slack; worst hold %.1f ps." \
   [llength $hold_pins] $::env(ECO_HOLD_MARGIN) $hold_before]
-if {[llength $nets] == 0 && [llength $hold_pins] == 0} {
+set port_pins [port_hold $::env(ECO_PORTS) $::env(ECO_PORT_HOLD_PS) $::env(ECO_PORT_CELL_PS) \
+  $::env(ECO_HOLD_SETUP_ROOM) $::env(ECO_PORT_CELL_SETUP_PS)]
+set port_cells 0
+foreach entry $port_pins {
+  incr port_cells [lindex $entry 1]
+}
+utl::info FLW 965 [format "ECO: %d ports of %s under %s ps of hold slack at FF (worst %.1f ps), %d delay cells." \
+  [llength $port_pins] $::env(ECO_PORTS) $::env(ECO_PORT_HOLD_PS) [port_hold_worst $::env(ECO_PORTS)] $port_cells]
+if {[llength $nets] == 0 && [llength $hold_pins] == 0 && [llength $port_pins] == 0} {
   utl::info FLW 972 "ECO: nothing to change; the database is written unchanged."
   write_db $::env(DB_OUT)
   return
@@ -240,6 +299,29 @@ foreach pin_name $hold_pins {
   }
 }
 
+# Delay cells in front of each port under its hold aim, beside the port's
+# driver, one after the other
+foreach entry $port_pins {
+  lassign $entry port_name cells
+  set bterm [$block findBTerm $port_name]
+  for {set cell 0} {$cell < $cells} {incr cell} {
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      utl::error FLW 966 "ECO: port $port_name has no driving cell."
+    }
+    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(ECO_HOLD_CELL) \
+      -location [buffer_location $driver] -buffer_name eco_port_hold -net_name eco_port_hold]
+    incr count
+    foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+      set other [$iterm getNet]
+      if {$other != "NULL" && [lsearch -exact $touched [$other getName]] < 0} {
+        lappend touched [$other getName]
+      }
+    }
+  }
+}
+
 set resized {}
 utl::info FLW 974 "ECO: $count buffers inserted; [llength $touched] nets to route again."
 
@@ -302,6 +384,8 @@ utl::info FLW 986 "ECO: after the change [llength $clock_left] clock pins over $
 set_max_transition $limit [current_design]
 set slack_after [sta::worst_slack_cmd max]
 utl::info FLW 980 "ECO: after the change, worst setup slack [format %.1f $slack_after] ps at SS."
+utl::info FLW 967 [format "ECO: after the change, ports of %s hold by %.1f ps or more at FF." \
+  $::env(ECO_PORTS) [port_hold_worst $::env(ECO_PORTS)]]
 set hold_after [sta::worst_slack_cmd min]
 utl::info FLW 990 [format "ECO: after the change, worst hold slack %.1f ps." $hold_after]
 if {$hold_after < 0} {

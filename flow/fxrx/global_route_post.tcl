@@ -55,9 +55,20 @@ proc arrival {pin_name clock} {
   return [::arrivals::at_pin [get_pins $pin_name] slow $clock]
 }
 
+# A chain of five buffers, four of them at the slowest flavour, takes twelve
+# swaps before the fastest cells stand and the nearest buffer can come out.
+# With at most twelve steps, u_intf1's and u_intf3's clk_core chains stayed
+# 13.6 and 11.1 ps late (five BUFx4 at SLVT, the release layout of f986959),
+# and their beats came 35.2 and 32.0 ps after their words once extracted,
+# over R5's window. With forty steps they end within the tolerance, and the
+# beats came 23.3 and 27.0 ps after the words. A chain that lost a buffer
+# gets none back, and one that gained a buffer loses none, so that a step
+# cannot swing between the two.
 proc tune {pin_name clock target tolerance cells} {
   set steps 0
-  while {$steps < 12} {
+  set removed 0
+  set added 0
+  while {$steps < 40} {
     set now [arrival $pin_name $clock]
     if {abs($now - $target) <= $tolerance} {
       break
@@ -78,7 +89,7 @@ proc tune {pin_name clock target tolerance cells} {
         break
       }
     }
-    if {!$done && $now > $target && [llength $chain] > 0} {
+    if {!$done && $now > $target && [llength $chain] > 0 && !$added} {
       # Take the buffer nearest the pin out of the chain.
       set inst [lindex $chain 0]
       set input_net [[$inst findITerm A] getNet]
@@ -95,13 +106,15 @@ proc tune {pin_name clock target tolerance cells} {
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $output_net
       set done 1
+      set removed 1
     }
-    if {!$done && $now < $target} {
+    if {!$done && $now < $target && !$removed} {
       set name [string map {/ _} $pin_name]
       set buffer [insert_buffer -load_pins [list $pin_name] -buffer_cell [lindex $cells 0] \
         -buffer_name ${name}_delay -net_name ${name}_delay]
       [[ord::get_db_block] findInst [get_full_name $buffer]] setDoNotTouch 1
       set done 1
+      set added 1
     }
     if {!$done} {
       break

@@ -11,7 +11,7 @@ read_spef $::env(RESULTS_DIR)/5_2_route_tune.spef
 source $::env(FXRX_FLOW_DIR)/clock_arrivals.tcl
 set inside [::arrivals::partition_insertion $::env(FXRX_INTF_CLOCK_REPORT)]
 set block [ord::get_db_block]
-set tolerance $::env(FXRX_STEP_TOLERANCE)
+set tolerance $::env(FXRX_ROUTED_TOLERANCE)
 foreach line [::arrivals::report $::env(FXRX_INTF_CLOCK_REPORT)] {
   utl::info FLW 994 $line
 }
@@ -60,7 +60,7 @@ proc arrival {pin_name clock} {
 # Swaps along the chain in front of PIN until its arrival is within
 # TOLERANCE of TARGET or no cell can move further.
 proc tune_flavours {pin_name clock target tolerance} {
-  for {set step 0} {$step < 12} {incr step} {
+  for {set step 0} {$step < 30} {incr step} {
     set now [arrival $pin_name $clock]
     if {abs($now - $target) <= $tolerance} {
       break
