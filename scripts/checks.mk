@@ -186,7 +186,7 @@ flat-timing:
 	    TOP_NETLIST=$(FXRX_SIGNOFF_OUT)/layout/final.v BLOCK_NETLIST=$(INTF_SIGNOFF_OUT)/layout/final.v \
 	    TOP_SPEF=$(FXRX_SIGNOFF_OUT)/parasitics/$$corner.spef BLOCK_SPEF=$(INTF_SIGNOFF_OUT)/parasitics/$$corner.spef \
 	    BLOCK_INSTANCES="$(FXRX_BLOCK_INSTANCES)" SDC=$(abspath constraints/fxrx.$$mode.sdc) \
-	    MODE=$$mode CORNER=$$corner REPORT=$(CHECKS_DIR)/flat/flat_timing.tsv \
+	    MODE=$$mode CORNER=$$corner REPORT=$(CHECKS_DIR)/flat/flat_timing.tsv PORT_GROUPS='ing* egr*' \
 	    $(call pnr_script,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat/flat_$${mode}_$$corner.log) || exit 1; \
 	done; done
 	$(PYTHON) scripts/flat_compare.py --flat $(CHECKS_DIR)/flat/flat_timing.tsv \

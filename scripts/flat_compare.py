@@ -11,7 +11,7 @@ def fail(message):
     sys.exit(f"flat_compare: {message}")
 
 
-def read_flat(path):
+def read_flat(path, ports):
     slacks = {}
     done = set()
     try:
@@ -26,6 +26,14 @@ def read_flat(path):
             try:
                 value = None if worst == "none" else float(worst)
                 slacks[(mode, corner, clock, delay)] = (value, float(total), int(failing), start, end)
+            except ValueError:
+                fail(f"unparsed line: {line}")
+        elif fields[0] == "ports" and len(fields) == 7:
+            _, mode, corner, group, delay, worst, pin = fields
+            if worst == "none":
+                fail(f"port group {group} has no {delay} path in {mode} at {corner}")
+            try:
+                ports[(mode, corner, group, delay)] = (float(worst), pin)
             except ValueError:
                 fail(f"unparsed line: {line}")
         elif fields[0] == "done" and len(fields) == 3:
@@ -62,7 +70,8 @@ def main():
     parser.add_argument("--level", action="append", required=True, help="NAME=sign-off output folder")
     args = parser.parse_args()
 
-    slacks = read_flat(args.flat)
+    ports = {}
+    slacks = read_flat(args.flat, ports)
     levels = [read_level(text) for text in args.level]
     failures = []
 
@@ -101,10 +110,25 @@ def main():
             print(f"{mode:<6} {corner:<6} {min(setups):12.1f} {min(holds):12.1f} {own}")
     print("slack in ps; each level's own figures are its sign-off run's")
 
+    if ports:
+        print()
+        print(f"{'mode':<6} {'corner':<6} {'ports':<8} {'setup':>8}  {'worst setup port':<22} {'hold':>8}  worst hold port")
+        for mode in MODES:
+            for corner in CORNERS:
+                for group in sorted({key[2] for key in ports}):
+                    setup = ports.get((mode, corner, group, "max"))
+                    hold = ports.get((mode, corner, group, "min"))
+                    if setup is None or hold is None:
+                        fail(f"port group {group} lacks a figure in {mode} at {corner}")
+                    print(f"{mode:<6} {corner:<6} {group:<8} {setup[0]:8.1f}  {setup[1]:<22} {hold[0]:8.1f}  {hold[1]}")
+                    for kind, (worst, pin) in (("setup", setup), ("hold", hold)):
+                        if worst < 0:
+                            failures.append(f"{mode} {corner} {group} {kind}: {worst:.1f} ps at {pin}")
+
     if failures:
         for failure in failures:
             print(f"FAIL {failure}")
-        fail(f"{len(failures)} clocks with negative slack in flat timing")
+        fail(f"{len(failures)} clocks or port groups with negative slack in flat timing")
     print("flat timing: no negative slack in either mode at SS or FF")
 
 

@@ -61,6 +61,27 @@ foreach clock [all_clocks] {
 }
 
 # Nets left without parasitics show names that the files did not match
+# The worst slack of each data port group (PORT_GROUPS), from or to its
+# ports, since the integration notes quote the port budgets flat
+foreach group $::env(PORT_GROUPS) {
+  set ports [get_ports -quiet $group]
+  if {[llength $ports] == 0} {
+    error "flat timing: no port matches $group"
+  }
+  set side [expr {[get_property [lindex $ports 0] direction] eq "input" ? "-from" : "-to"}]
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -path_delay $delay $side $ports -sort_by_slack \
+      -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$path eq ""} {
+      puts $report [join [list ports $mode $corner $group $delay none -] "\t"]
+    } else {
+      set pin [expr {$side eq "-from" ? [get_property $path startpoint] : [get_property $path endpoint]}]
+      puts $report [join [list ports $mode $corner $group $delay \
+        [format %.2f [get_property $path slack]] [get_full_name $pin]] "\t"]
+    }
+  }
+}
+
 report_parasitic_annotation
 puts $report [join [list done $mode $corner] "\t"]
 close $report
