@@ -600,14 +600,22 @@ Clock tree of the top
   than its skew limit. Register leaves and clock gates of the top that lead
   the SRAMs by more than 6 ps are delayed at the tree.
 * After detailed routing the steps are set again on the extracted wires. The
-  word step is aimed at 45 ps and the beat step at 24 ps, in the lower part of
-  their windows, because the partitions' clk_core registers are the last
-  clk_core sinks of all.
+  word step is aimed at 45 +/- 3 ps and the beat step at 23 +/- 2 ps, in the
+  lower part of their windows, because the partitions' clk_core registers
+  are the last clk_core sinks of all and set the insertion delay. At
+  24 +/- 3 ps one partition's beats came 27.0 ps after its words, and its
+  latest register 591.0 ps after the clk_core port at SS (run fxrx/16).
 * The ECO stage on the routed top mends each endpoint with less than 4 ps of
   hold slack at SS or FF with one delay cell in front of it, where its setup
   slack at SS is at least 40 ps. Hold is repaired on estimates before that,
   and setting the steps on extracted wires moves a few endpoints by a
   picosecond or two.
+* The same stage holds each egress port by 55 ps at FF in the top's own
+  timing, with BUFx2 cells at RVT in front of the port (one for each 14 ps
+  lacking). Flat timing of the hierarchy counts the egress budget from the
+  mean arrival over the partitions' registers as well, about 45 ps later
+  than the top's own, and an egress port held by 35.9 ps in the top's timing
+  missed by 9.2 ps flat (run checks/16).
 
 Hold between the partition's clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
