@@ -50,3 +50,4 @@ fxrx_intf/10-signoff-whole,fxrx_intf,sign-off whole,f986959 release run,37.7,0.0
 fxrx/15-signoff-whole,fxrx,sign-off whole,f986959 release run,0.0,0.0,2.5,,0,7622.1,57851,"27 pass; clocks pass (slew 38.5 ps TT); ir open (tool:); levels failed on the partition's first run; 227.28 mW"
 checks/16-routed-checks,both,own checks,f986959 release layouts,0.0,,-9.2,,,,,"scan shift, reset, SLVT 17.9%, latency 9, IR 1.152%/1.554%, floorplan pass; clk_core skew 93.4 ps, insertion 600.0 ps (5 over); flat egress hold -9.2 ps FF"
 checks/17-ci-time,both,ci,8af76cb,,,,,,,,"13 passed in 21 min 50 s on a clean checkout, partition sign-off running beside it for 9 minutes; 20 min 59 s at 02b6419"
+checks/18-oh-count,fxrx,bench,working tree on 34d370c,,,,,,,,"oh_count passes on RTL (259 errored frames, 1538 us, 23.6 s); fails on the copy with u_intf1 OH error count bit 8 held at 0 (register 0d reads 00010000)"

@@ -11,12 +11,14 @@ cd "$(dirname "$0")/.."
 # placement and views and the top's synthesis and placement follow one another
 # on 4, and the top's early run takes 3, since its audits run one at a time.
 # The function, model, equivalence and partition early steps take 1 each in
-# what is left.
+# what is left. The long bench step takes 2 and builds the RTL bench and its
+# mutant side by side, one thread each, once the early runs leave room.
 CI_THREADS=${CI_THREADS:-15}
 MUTANT_JOBS=${MUTANT_JOBS:-10}
 FLOW_JOBS=${FLOW_JOBS:-4}
 EARLY_JOBS=${EARLY_JOBS:-3}
 CHECK_JOBS=${CHECK_JOBS:-1}
+LONG_BENCH_JOBS=${LONG_BENCH_JOBS:-2}
 LOG_DIR=build/ci
 TAIL_LINES=${TAIL_LINES:-40}
 
@@ -79,6 +81,7 @@ add function-fxrx "$CHECK_JOBS" "" \
 add function-fxrx_intf "$CHECK_JOBS" "" \
     signoff_only signoff/fxrx_intf.toml lock,design,bench "$LOG_DIR/function-fxrx_intf" "$CHECK_JOBS"
 add model 1 "" python3 -m pytest -q tests
+add bench-long "$LONG_BENCH_JOBS" "" make -j "$LONG_BENCH_JOBS" bench-long bench-mutant BENCH_THREADS=1
 
 # SCHEDULER
 passed=0

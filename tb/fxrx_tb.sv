@@ -1562,6 +1562,49 @@ module fxrx_tb;
     expect_oam(u_egress.aligned_edge - 400, cycle - 600, "after rst_core_n");
   endtask
 
+  // Every interface takes more than 255 OH beats with fec_err, a different number each, so that the count's
+  // upper byte carries.
+  task automatic test_oh_count();
+    int skew [4];
+    int offsets [4];
+    bit late [4];
+    longint locked_edge;
+    longint latest;
+    int errored [4];
+
+    lock_config();
+    random_group(skew, offsets, 0);
+    distinct_skews(skew, 3);
+    late = '{0, 0, 0, 0};
+    bring_up(skew, offsets, late);
+    wait_all_locked(8, locked_edge);
+    for (int p = 0; p < 4; p++) begin
+      errored[p] = 256 + p;
+      error_beat[p] = 3;
+    end
+
+    // start clear of the OH beats, then one errored OH beat a frame
+    for (int p = 0; p < 4; p++)
+      if (next_oh(p) - cycle < 8)
+        wait_edges(16);
+    for (int n = 0; n < errored[3]; n++) begin
+      latest = 0;
+      for (int p = 0; p < 4; p++) begin
+        if (n < errored[p])
+          error_frame[p] = next_oh_frame(p);
+        latest = next_oh(p) > latest ? next_oh(p) : latest;
+      end
+      wait_until(latest + 8);
+    end
+    wait_edges(300);
+
+    for (int p = 0; p < 4; p++)
+      reg_expect(REG_INTF_COUNTS + 8'(p), '1, {16'(errored[p]), 16'd0}, $sformatf("%0d OH errors", errored[p]));
+    reg_write(REG_CONTROL, 32'h0000_0005);
+    for (int p = 0; p < 4; p++)
+      reg_expect(REG_INTF_COUNTS + 8'(p), '1, '0, "oh_count, INTF_COUNTS after clear_counters");
+  endtask
+
   initial begin : run
     string test;
     int unsigned seed_value;
@@ -1588,6 +1631,7 @@ module fxrx_tb;
       "ring": test_ring();
       "resets": test_resets();
       "offsets": test_offsets();
+      "oh_count": test_oh_count();
       default: error($sformatf("unknown test %s", test));
     endcase
     u_ring.wait_idle();
