@@ -50,4 +50,8 @@ fxrx_intf/10-signoff-whole,fxrx_intf,sign-off whole,f986959 release run,37.7,0.0
 fxrx/15-signoff-whole,fxrx,sign-off whole,f986959 release run,0.0,0.0,2.5,,0,7622.1,57851,"27 pass; clocks pass (slew 38.5 ps TT); ir open (tool:); levels failed on the partition's first run; 227.28 mW"
 checks/16-routed-checks,both,own checks,f986959 release layouts,0.0,,-9.2,,,,,"scan shift, reset, SLVT 17.9%, latency 9, IR 1.152%/1.554%, floorplan pass; clk_core skew 93.4 ps, insertion 600.0 ps (5 over); flat egress hold -9.2 ps FF"
 checks/17-ci-time,both,ci,8af76cb,,,,,,,,"13 passed in 21 min 50 s on a clean checkout, partition sign-off running beside it for 9 minutes; 20 min 59 s at 02b6419"
+fxrx/16-eco-closure,fxrx,trial layouts,969a13f (trial b),,,4.0,,,,,"trial build on the release partition: clk_core insertion 588.3 ps, skew 82.5 ps SS; beats 21.1 to 23.3 ps; 625 egress hold cells; flat egress hold +16.8 ps FF with the flow's parasitics"
 checks/18-oh-count,fxrx,bench,working tree on 34d370c,,,,,,,,"oh_count passes on RTL (259 errored frames, 1538 us, 23.6 s); fails on the copy with u_intf1 OH error count bit 8 held at 0 (register 0d reads 00010000)"
+fxrx_intf/11-signoff-whole,fxrx_intf,sign-off whole,34d370c release run,37.7,0.0,8.3,,0,4342.6,30323,"26 pass; rtl open (tool:, tried again); figures equal to fxrx_intf/10"
+fxrx/17-signoff-whole,fxrx,sign-off whole,34d370c release run,0.0,0.0,2.5,,0,7667.6,58476,"27 pass; ir open (tool:, tried again); levels open on the partition's tool: row; slew 39.3 ps TT; 227.37 mW"
+checks/19-routed-checks,both,own checks,34d370c release layouts,0.0,,2.5,,,,,"all pass: clk_core skew 82.5 ps, insertion 588.3 ps SS; flat hold +2.5 ps FF, egress hold +14.3 ps FF, ingress setup +7.6 ps SS; IR 1.152%/1.554%; SLVT 17.9%; latency 9"

@@ -4,19 +4,19 @@ fxrx,bench_latency_spread_cycles,0
 fxrx,bench_payload_bits_per_cycle,1599.04
 fxrx,bench_traffic_end_ns,30000.2
 fxrx,bench_traffic_start_ns,18179.2
-fxrx,cell_area_um2,7622.07
+fxrx,cell_area_um2,7667.56
 fxrx,core_area_um2,121989
 fxrx,die_area_um2,125063
 fxrx,excepted_endpoints,8578
 fxrx,exceptions,14
-fxrx,hold_slack_ns,0.002514
+fxrx,hold_slack_ns,0.002506
 fxrx,max_delays_ns,5.8889
 fxrx,period_ns,0.8889
-fxrx,power_mw,227.276
+fxrx,power_mw,227.375
 fxrx,setup_slack_ns,0
 fxrx,synth_cells,19899
 fxrx,timed_endpoints,33901
-fxrx,wire_length_um,1.63326e+06
+fxrx,wire_length_um,1.6302e+06
 fxrx_intf,bench_latency_cycles,9
 fxrx_intf,bench_latency_spread_cycles,0
 fxrx_intf,bench_payload_bits_per_cycle,1599.04
