@@ -7,10 +7,11 @@ copies of one hardened partition, ``fxrx_intf``, and sixteen
 host side of the DSP, with the FEC decoders abutting its west edge and the
 deframers across a channel on its east edge.
 
-Figures below come from the release run of commit f986959, that is the whole
-sign-off runs of records fxrx/15 (top) and fxrx_intf/10 (partition), whose
-values stand in ``runs/signoff.csv``, and the own checks of the released
-layouts (record checks/16), unless a line names another record. Figures that
+Figures below come from the release run of commit 34d370c (tag ``v1.0``),
+that is the whole sign-off runs of records fxrx/17 (top) and fxrx_intf/11
+(partition), whose values stand in ``runs/signoff.csv``, and the own checks
+of the released layouts (record checks/19), unless a line names another
+record. Figures that
 rest on the typical-only SRAM view are estimates. The block is not signed
 off, and the open items are listed at the end.
 
@@ -32,7 +33,7 @@ Pin map
 
 Positions are the pin centres along the edge, in um from the south-west
 corner of the die, taken from the DEF of the routed top of the release run
-(record fxrx/15, ``make pin-map``).
+(record fxrx/17, ``make pin-map``).
 West and east pins are on M4, north and south pins on M5.
 
 =====  ===========================================  =====================
@@ -85,25 +86,25 @@ clk_oam   out    clk_div4 of the block             the OAM processor must run on
   ports are synchronous to it, with no crossing at the edge.
 * The port budgets count from the mean arrival of the clock at the port
   registers of the block, which lies this far after the clock pin on the
-  layout of the release run (record fxrx/15):
+  layout of the release run (record fxrx/17):
 
   ==========  ========  ========  ========
   clock       SS ns     TT ns     FF ns
   ==========  ========  ========  ========
   clk_core    0.491     0.368     0.301
-  clk_div2    0.489     0.357     0.285
+  clk_div2    0.490     0.357     0.285
   clk_div4    0.486     0.360     0.292
-  clk_ring    0.215     0.163     0.135
-  clk_scan    0.483     0.362     0.296
+  clk_ring    0.215     0.164     0.136
+  clk_scan    0.482     0.362     0.296
   ==========  ========  ========  ========
 
   The chip clock tree must therefore reach ``clk_core`` at the block that
   much earlier than it reaches the decoder and deframer registers that the
   ports exchange data with.
 * ``clk_oam`` is clk_div4 forwarded through a clock gate to the south edge. It
-  leaves the pin 0.63 to 0.66 ns after the ``clk_core`` edge at SS and 0.38 to
+  leaves the pin 0.63 to 0.65 ns after the ``clk_core`` edge at SS and 0.37 to
   0.40 ns at FF (the top's hand-off models of the release layout, record
-  checks/15). The OAM budgets
+  checks/20). The OAM budgets
   count from this pin, so the clock insertion inside the processor
   comes out of its 1.4 ns.
 * ``clk_oam`` is low while ``rst_core_n`` and ``rst_oam_n`` are both asserted
@@ -176,19 +177,19 @@ Power and IR drop
 -----------------
 
 On the sustained workload of the testbench (test ``workload``, every ingress
-beat valid, 1,599.04 payload bits per cycle), the top run (record fxrx/15)
-gives 227.3 mW at TT:
+beat valid, 1,599.04 payload bits per cycle), the top run (record fxrx/17)
+gives 227.4 mW at TT:
 
 ========================================  ==========
 part                                      mW
 ========================================  ==========
-cells of the top                          43.0
+cells of the top                          43.1
 sixteen SRAMs (3.29 mW each, estimate)    52.6
 four partitions, as the top counts them   131.7
-total, of which leakage 2.3               227.3
+total, of which leakage 2.3               227.4
 ========================================  ==========
 
-The partition run (record fxrx_intf/10) gives 20.93 mW for one copy on the
+The partition run (record fxrx_intf/11) gives 20.93 mW for one copy on the
 same workload, so the four come to 83.7 mW there. We have not traced how the
 top run arrives at its figure for the partitions, so the chip should budget
 the larger total. At 0.7 V that is 0.32 A in each rail.
@@ -199,13 +200,13 @@ partition run gives 0.40% in each rail. The IR check of the top's sign-off
 is open, because it feeds the current of each partition into one node (see
 Open items), so the top's figures come from ``make ir-fxrx`` (record
 checks/14), which draws each partition's current through the pin shapes of
-its abstract. On the release layout (record checks/16) it gives:
+its abstract. On the release layout (record checks/19) it gives:
 
 =====  =========  ==============  ======================
 rail   top cells  partition pins  with the partition
 =====  =========  ==============  ======================
-VDD    1.053%     1.152%          1.554%
-VSS    0.861%     0.908%          1.309%
+VDD    1.055%     1.152%          1.554%
+VSS    0.862%     0.908%          1.309%
 =====  =========  ==============  ======================
 
 The top figures take 3 mW for each SRAM. Both levels take ideal supplies at
@@ -235,7 +236,7 @@ The tester must meet these rules while it shifts:
 * ``scan_in`` changes only between 0.48 and 3.30 ns after the ``clk_scan``
   edge at the pin, and ``scan_out`` is strobed between 7.18 ns and the next
   edge. These windows take the clock arrivals of the layout of the release
-  run (record fxrx/15).
+  run (record fxrx/17).
 
 Capture cycles (``scan_en`` low under ``scan_mode``) have no constraints of
 their own, as listed under Open items.
@@ -447,23 +448,19 @@ The SRAM abstract and Liberty come from the kit.
 Open items
 ----------
 
-* Neither level is signed off. The top's release run (record fxrx/15)
+* Neither level is signed off. The top's release run (record fxrx/17)
   passes 27 checks and leaves two open on faults of the command. Its IR
   check feeds the current of each partition into one node of an M6 strap and
   reports 2.67% (``VDD``) and 2.76% (``VSS``), and its ``levels`` check reads
-  the partition's open verdict. The partition's run (record fxrx_intf/10) is
+  the partition's open verdict. The partition's run (record fxrx_intf/11) is
   open on its rtl check, which pairs one correlator register
   (``u_corr.hit[5]``) wrongly, while the routed netlist is proved equal to
-  the RTL. Clock slew at the top is 38.5 ps at TT, within its 60 ps.
-* The insertion delay of ``clk_core`` on the flat hierarchy is 600.0 ps at
-  SS, against the specification's 595 ps, at the latest register of
-  ``u_intf1`` (crossing report, record checks/16). Its skew of 93.4 ps and
-  every crossing (53.8 ps at most) are within 100 ps.
-* Flat timing of both levels (record checks/16) leaves one egress port
-  (``egr8_data[20]``) at -9.2 ps hold at FF, because it takes the reference
-  of the budgets over the partition registers as well. The top's own timing
-  holds the egress ports by 35.9 ps at FF. Ingress meets setup flat, with the
-  50 ps ingress margin of the top's flow and its SLVT port buffers.
+  the RTL. Both faults were seen again in the release run.
+* The flat hierarchy's margins are thin in two places (record checks/19).
+  The worst hold at FF is +2.5 ps, the scan input of a crossbar egress
+  register, and the worst ingress setup is +7.6 ps at SS, which is all the
+  room beyond the decoders' 400 ps input budget. The clk_core insertion delay
+  is 588.3 ps at SS, 6.7 ps under 595 ps.
 * Capture cycles under ``scan_mode`` are not constrained. In shift mode the
   divided and ring trees ran up to 300 ps ahead of the ``clk_core`` tree on
   the first routed layout (record fxrx/09), and hold between them is

@@ -587,7 +587,11 @@ strips between SRAM rows.
 Insertion delay at SS is at most 595 ps on clk_core and 714 ps on the divided
 clocks, from the clock port to the register pins inside the partitions. We
 plan 120 ps in the generator, 200 ps in the top's tree to a partition pin and
-200 ps inside the partition.
+200 ps inside the partition. The release layout reaches 588.3 ps on clk_core
+(6.7 ps of margin, at a beat register of ``u_intf1``) and 570.8 ps on the
+divided clocks at SS, and the clk_core tree spans 82.5 ps at SS and 69.7 ps
+at FF (run checks/19). The beats there follow the words by 21.1 to 23.3 ps
+and the words follow the SRAMs by 44.6 to 46.3 ps.
 
 Clock tree of the top
 ~~~~~~~~~~~~~~~~~~~~~
@@ -615,7 +619,8 @@ Clock tree of the top
   lacking). Flat timing of the hierarchy counts the egress budget from the
   mean arrival over the partitions' registers as well, about 45 ps later
   than the top's own, and an egress port held by 35.9 ps in the top's timing
-  missed by 9.2 ps flat (run checks/16).
+  missed by 9.2 ps flat (run checks/16). With the 55 ps, the worst egress
+  port holds by 14.3 ps flat at FF (run checks/19).
 
 Hold between the partition's clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -18,7 +18,10 @@ figures of record fxrx_intf/10.
    SIGNOFF OPEN fxrx_intf (not signed off): 26 passed; open: rtl
 
 The rtl check was tried again under the same command (signoff 1.6d) and
-fails as the ``tool:`` row in ``signoff/pending`` says:
+fails as the ``tool:`` row in ``signoff/pending`` says. Its stand-in,
+``make fxrx_intf-equiv-final`` (the routed netlist against the RTL, with
+``scan_en`` held at 0 and registers free), ran on this layout at 13:38 and
+proved the two equal in 82 s.
 
 .. code-block:: text
 
