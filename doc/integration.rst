@@ -245,13 +245,18 @@ Timing exceptions
 -----------------
 
 Each exception has its reason beside it in the constraints. A session on the
-routed databases of both levels (``make exception-paths``) found every one of
-them matching paths or loads on the layouts of records fxrx/13 and
-fxrx_intf/08, except the case analysis on ``scan_mode`` in the partition,
-whose port reaches no logic there. That session came before the partition's
-hold multicycle and its hold uncertainty per crossing. The multicycle from
-beat A is the only one in the block, and no level uses a minimum delay or a
-clock group.
+routed databases of the release layouts (``make exception-paths``, records
+fxrx/17 and fxrx_intf/11) found every one of them matching paths or loads,
+except the case analysis on ``scan_mode`` in the partition, whose port
+reaches no logic there, and the generated clock ``clk_oam``, which clocks
+no register and serves as the reference of the OAM port budgets. The
+partition's hold multicycle from beat A matches 402 setup paths, and its
+per-crossing hold uncertainty applies between its clocks. The multicycle
+from beat A is the only one in the block, and no level uses a minimum delay
+or a clock group. The session's timer, which reads each partition as its SS
+model, reports one unconstrained endpoint of the top in func and 14 in
+shift, where the sign-off's ``constrained`` check finds none in either
+mode. Those endpoints have not been traced.
 
 .. list-table::
    :header-rows: 1
