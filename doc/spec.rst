@@ -759,16 +759,17 @@ path after 0.3 ns of setup uncertainty, and the layout uses less than 1 ns of
 it.
 
 The budgets count from the mean clk_scan arrival at the registers of the top,
-0.27 ns at FF and 0.43 ns at SS. The tester therefore sees these windows at
-the pins, counted from the clk_scan edge at the pin:
+0.296 ns at FF and 0.482 ns at SS on the release layout (run fxrx/17). The
+tester therefore sees these windows at the pins, counted from the clk_scan
+edge at the pin:
 
 ============  ===========================  ================================
 port          window                       bound
 ============  ===========================  ================================
-``scan_in``   may change from 0.43 to      minimum 0 at SS, maximum 3.0 ns
-              3.27 ns                      at FF
-``scan_out``  stable from 7.13 ns to       maximum 3.0 ns and 0.3 ns
-              0.28 ns after the next edge  uncertainty at SS, minimum 0 and
+``scan_in``   may change from 0.48 to      minimum 0 at SS, maximum 3.0 ns
+              3.30 ns                      at FF
+``scan_out``  stable from 7.18 ns to       maximum 3.0 ns and 0.3 ns
+              0.31 ns after the next edge  uncertainty at SS, minimum 0 and
                                            10 ps uncertainty at FF
 ============  ===========================  ================================
 
@@ -780,9 +781,12 @@ functional outputs and ``clk_oam``. Nothing samples them, and they take the
 figures of the scan ports so that each port keeps a check. The outputs may
 change 0.3 ns before the mean arrival. That allowance was sized on the first
 routed layout (run fxrx/09), where clk_scan reached the OAM and ring trees up
-to 300 ps before the clk_core registers. On the current layout only
-``ring_out`` needs it, by 1 ps at FF. Even a tester that compared these
-outputs with a strobe at 9.9 ns would accept up to 0.36 ns.
+to 300 ps before the clk_core registers. On the release layout only
+``ring_out`` needs it. The ring node's registers take clk_scan up to 202 ps
+before the mean arrival (run fxrx/17), and without the allowance
+``ring_out`` would miss hold by 51.7 ps at SS and 43.1 ps at FF, while every
+other output holds by 54 ps or more (``make shift-output-hold``, run
+checks/19).
 
 Scan ports in functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

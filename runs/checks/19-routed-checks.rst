@@ -111,3 +111,24 @@ rail   top cells  partition pins  top, limit 1.5%  with the partition
 VDD    1.055%     1.152%          1.152%           1.554% (limit 3%)
 VSS    0.862%     0.908%          0.908%           1.309% (limit 3%)
 =====  =========  ==============  ===============  ====================
+
+Shift-mode output hold without the allowance
+--------------------------------------------
+
+``make shift-output-hold`` (commit after the tag, on the same layout, the
+top's own timing with each partition's view of the corner) takes the 300 ps
+output hold allowance of the shift constraints out again and reports each
+output group's worst hold slack, ps:
+
+.. code-block:: text
+
+   SS  egr*           118.6  egr8_data[76]      FF  egr*            63.9  egr8_data[70]
+   SS  oam_valid      411.9  oam_valid          FF  oam_valid      216.2  oam_valid
+   SS  oam_instance*  387.0  oam_instance[1]    FF  oam_instance*  204.3  oam_instance[3]
+   SS  oam_data*      378.8  oam_data[62]       FF  oam_data*      201.6  oam_data[62]
+   SS  ring_out*      -51.7  ring_out[10]       FF  ring_out*      -43.1  ring_out[10]
+   SS  clk_oam         70.1  clk_oam            FF  clk_oam         54.1  clk_oam
+
+Only ``ring_out`` needs the allowance. The script stops with an error when
+the constraints set no port reference, as it did on a copy of the shift
+constraints without one.
