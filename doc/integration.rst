@@ -256,7 +256,13 @@ from beat A is the only one in the block, and no level uses a minimum delay
 or a clock group. The session's timer, which reads each partition as its SS
 model, reports one unconstrained endpoint of the top in func and 14 in
 shift, where the sign-off's ``constrained`` check finds none in either
-mode. Those endpoints have not been traced.
+mode. In func it is the ``clk_oam`` port, which carries the forwarded
+clock. In shift they are data pins in the clock generator. The
+dividers, ``restart_count`` and the generator's two reset synchronizers are
+clocked by ``clk_core`` ahead of the scan clock muxes, and the shift
+constraints hold ``clk_core`` at 0, so no clock reaches them. The enable of
+the ``clk_oam`` gate, which is clocked by clk_scan in shift mode, comes from
+those registers. None of them is on a scan chain.
 
 .. list-table::
    :header-rows: 1
