@@ -261,8 +261,8 @@ Clock generator
 
 ``fxrx_clkgen`` sits at the root near the north edge.
 
-* clk_div2 and clk_div4 are clk_core registers, a toggle and a two-bit
-  counter, so their rising edges coincide with clk_core edges.
+* clk_div2 and clk_div4 are clk_core registers (a toggle and a two-bit
+  counter), and their rising edges therefore coincide with clk_core edges.
 * clk_core passes a delay cell chain matched to the dividers' clock-to-output.
 * All clocks leave through identical clock muxes (``fxrx_clock_mux``) that
   select clk_scan while ``scan_mode`` is high.
@@ -272,13 +272,13 @@ Clock generator
   restart, so that the OAM registers have taken their synchronous reset on
   the first clk_div4 edges before the OAM processor sees an edge. A reset of
   one domain alone leaves ``clk_oam`` running.
-* The clk_core logic gets the divider phase from its own counter, reset
+* The clk_core logic gets the divider phase from a separate counter, reset
   with the dividers, so that each unit knows which clk_core edge is also a
   clk_div2 and a clk_div4 edge. The SRAMs read at each clk_div2 edge and
   write at the clk_core edge after it.
 * The dividers are reset only while ``rst_core_n`` and ``rst_oam_n`` are both
   asserted. A reset of one domain alone leaves the divided clocks running.
-  Their reset comes from two reset synchronizers of their own on the raw
+  Their reset comes from two dedicated reset synchronizers on the raw
   clk_core.
 * The divider registers run on the raw clk_core, ahead of the clock muxes, so
   they cannot shift and are left out of the scan chains, as are the reset
@@ -293,7 +293,7 @@ of recovery slack at SS, and on the balanced tree it would be released about
 470 ps later, inside the synchronizers' recovery window. The generator's
 other registers (its reset synchronizers, ``phase_div2`` and
 ``restart_count``) are on the balanced tree and in the skew group. The
-crossing report (``make crossing-report``) lists every generator register
+crossing report (``make crossing-report``) lists each generator register
 with its setup and hold slack, or its recovery and removal slack, at SS and
 FF. The clears from ``divided_held`` are asynchronous. They are timed by
 recovery and removal and are not data exchanges, so the 100 ps arrival limit
@@ -314,7 +314,7 @@ released in shift mode. All other registers have a synchronous reset.
 The reset that the logic sees follows the port within five edges of its
 clock.
 
-Under a reset of both ``rst_core_n`` and ``rst_oam_n`` the dividers stop, so
+Under a reset of both ``rst_core_n`` and ``rst_oam_n`` the dividers stop, and
 the clk_div2 and clk_div4 logic gets no edge. While the generator holds them,
 all stages of the clk_div2 and clk_div4 reset synchronizers are cleared
 asynchronously, so that this logic is in reset from the first edge after the
@@ -417,16 +417,18 @@ start read while the controller waits for the read-side confirmation, fails
 the attempt as a ``skew_error``. The crossbar selection is loaded when an
 attempt succeeds, ahead of the confirmation.
 
-Frame starts repeat every 6,656 beats, so their order is defined only within
-a window. The window rule picks the same reference whatever the lock order.
+Because frame starts repeat every 6,656 beats, their order is defined only
+within a window. The window rule picks the same reference whatever the lock
+order.
 
 Crossbar and egress
 ~~~~~~~~~~~~~~~~~~~
 
 Egress stream ``s`` is logical interface ``j = s div 4``, instance
-``k = s mod 4``. It only ever takes instance ``k`` of one physical interface,
-so the crossbar is four separate 4:1 selections, one for each SRAM column.
-The selection is set when the group aligns and held until it next realigns.
+``k = s mod 4``. It takes instance ``k`` of one physical interface only, and
+the crossbar is therefore four separate 4:1 selections, one for each SRAM
+column. The selection is set when the group aligns and held until it next
+realigns.
 
 Each word read from the SRAMs passes the crossbar into the egress register
 (beat A) and a hold register (beat B). The egress register launches beat A in
@@ -441,11 +443,10 @@ The OAM side runs on clk_div4. The port is timed against ``clk_oam``, which
 is clk_div4 forwarded to a south output, and the OAM processor works on that
 clock.
 
-* The top takes each word that a partition offers (``oh_ready`` is high
-  from the first clk_div4 edge after ``rst_oam_n`` is released) into a
-  holding register for its
-  instance. The instance index is ``4 * p + k`` for physical interface ``p``
-  and instance ``k``.
+* The top takes each word that a partition offers (``oh_ready`` is high from
+  the first clk_div4 edge after ``rst_oam_n`` is released) into a holding
+  register for its instance. The instance index is ``4 * p + k`` for physical
+  interface ``p`` and instance ``k``.
 * A round-robin arbiter over the four partitions moves one held word into the
   output register whenever that register is empty or is being taken. It
   starts after the partition granted last, and within a partition it takes the
@@ -603,22 +604,22 @@ Clock tree of the top
   registers must not lead the SRAMs, or the clk_core tree would span more
   than its skew limit. Register leaves and clock gates of the top that lead
   the SRAMs by more than 6 ps are delayed at the tree.
-* After detailed routing the steps are set again on the extracted wires. The
-  word step is aimed at 45 +/- 3 ps and the beat step at 23 +/- 2 ps, in the
-  lower part of their windows, because the partitions' clk_core registers
+* After detailed routing the steps are set again on the extracted parasitics.
+  The word step is aimed at 45 +/- 3 ps and the beat step at 23 +/- 2 ps, in
+  the lower part of their windows, because the partitions' clk_core registers
   are the last clk_core sinks of all and set the insertion delay. At
   24 +/- 3 ps one partition's beats came 27.0 ps after its words, and its
   latest register 591.0 ps after the clk_core port at SS (run fxrx/16).
-* The ECO stage on the routed top mends each endpoint with less than 4 ps of
+* The ECO stage on the routed top fixes each endpoint with less than 4 ps of
   hold slack at SS or FF with one delay cell in front of it, where its setup
   slack at SS is at least 40 ps. Hold is repaired on estimates before that,
-  and setting the steps on extracted wires moves a few endpoints by a
+  and setting the steps on extracted parasitics moves a few endpoints by a
   picosecond or two.
 * The same stage holds each egress port by 55 ps at FF in the top's own
   timing, with BUFx2 cells at RVT in front of the port (one for each 14 ps
   lacking). Flat timing of the hierarchy counts the egress budget from the
   mean arrival over the partitions' registers as well, about 45 ps later
-  than the top's own, and an egress port held by 35.9 ps in the top's timing
+  than the top's mean, and an egress port held by 35.9 ps in the top's timing
   missed by 9.2 ps flat (run checks/16). With the 55 ps, the worst egress
   port holds by 14.3 ps flat at FF (run checks/19).
 
@@ -679,8 +680,9 @@ south) bring the core to 298.62 um. With 2.16 um margins the die is
   keep-outs and get tap cells.
 * The 4:1 selection of crossbar column ``k`` is placed in the pin channel of
   SRAM column ``k``, and only the selected 816 bits per band travel east.
-* The ingress port buffers need the 16.2 um strip west of the partitions, so
-  the partitions stand that far from the core's west edge.
+* The ingress port buffers need the 16.2 um strip west of the partitions,
+  and the partitions are therefore placed that far from the core's west
+  edge.
 
 =====  ==================================================================
 edge   pins
@@ -709,7 +711,7 @@ the command. The top's share is therefore checked by ``make ir-fxrx``. It
 solves the top's grid with the workload's cell power, 3 mW for each SRAM and
 each partition's current drawn through its 11 M6 pin shapes a rail, fed
 along the top's M9 supply pins. It holds the top's drop to 1.5% and the sum
-with the partition's own drop to 3%.
+with the partition's drop to 3%.
 
 Modes
 -----
@@ -742,10 +744,10 @@ the top. Arrivals and slacks below are those of the layout of run fxrx/13.
 
 Flat timing of the hierarchy counts each budget from the mean arrival over
 the registers of both levels, which at SS lies about 46 ps after the top's
-own mean, derated late against the partitions' capture clocks derated early.
+mean, derated late against the partitions' capture clocks derated early.
 An ingress path with 45.1 ps of slack in the top's own timing missed by
 1.3 ps flat (runs/fxrx/14). The top's flow therefore repairs ingress against
-450 ps, and its ECO stage gives every ingress port buffer the SLVT flavour.
+450 ps, and its ECO stage swaps each ingress port buffer to SLVT.
 The committed constraints keep 400 ps.
 
 Shift timing at the tester
@@ -784,8 +786,8 @@ routed layout (run fxrx/09), where clk_scan reached the OAM and ring trees up
 to 300 ps before the clk_core registers. On the release layout only
 ``ring_out`` needs it. The ring node's registers take clk_scan up to 202 ps
 before the mean arrival (run fxrx/17), and without the allowance
-``ring_out`` would miss hold by 51.7 ps at SS and 43.1 ps at FF, while every
-other output holds by 54 ps or more (``make shift-output-hold``, run
+``ring_out`` would miss hold by 51.7 ps at SS and 43.1 ps at FF, while all
+other outputs hold by 54 ps or more (``make shift-output-hold``, run
 checks/19).
 
 Scan ports in functional mode
