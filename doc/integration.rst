@@ -7,13 +7,12 @@ copies of one hardened partition, ``fxrx_intf``, and sixteen
 host side of the DSP, with the FEC decoders abutting its west edge and the
 deframers across a channel on its east edge.
 
-Figures below come from the release run of commit 34d370c (tag ``v1.0``),
-that is the whole sign-off runs of records fxrx/17 (top) and fxrx_intf/11
-(partition), whose values stand in ``runs/signoff.csv``, and the own checks
-of the released layouts (record checks/19), unless a line names another
-record. Figures that
-rest on the typical-only SRAM view are estimates. The block is not signed
-off, and the open items are listed at the end.
+Figures below come from the release run of commit 34d370c (tag ``v1.0``) unless
+a line names another record. That run holds the whole sign-off runs of records
+fxrx/17 (top) and fxrx_intf/11 (partition), whose values stand in
+``runs/signoff.csv``, and the project's checks of the released layouts (record
+checks/19). Figures that rest on the typical-only SRAM view are estimates. The
+block is not signed off, and the open items are listed at the end.
 
 Block
 -----
@@ -25,8 +24,8 @@ top        412.83 x 302.94      M1 to M7        M4, M5         M8, M9 (pins M9)
 partition  124.308 x 62.1       M1 to M6        M4, M5         pins M6
 =========  ===================  ==============  =============  ================
 
-The top uses M1 to M7 for signals and M8 and M9 for its supply grid, so the
-chip routes no signals over it and meets its grid on the M9 straps.
+The top uses M1 to M7 for signals and M8 and M9 for its supply grid. The
+chip therefore routes no signals over it and meets its grid on the M9 straps.
 
 Pin map
 -------
@@ -104,9 +103,8 @@ clk_oam   out    clk_div4 of the block             the OAM processor must run on
 * ``clk_oam`` is clk_div4 forwarded through a clock gate to the south edge. It
   leaves the pin 0.63 to 0.65 ns after the ``clk_core`` edge at SS and 0.37 to
   0.40 ns at FF (the top's hand-off models of the release layout, record
-  checks/20). The OAM budgets
-  count from this pin, so the clock insertion inside the processor
-  comes out of its 1.4 ns.
+  checks/20). Because the OAM budgets count from this pin, the clock
+  insertion inside the processor comes out of its 1.4 ns.
 * ``clk_oam`` is low while ``rst_core_n`` and ``rst_oam_n`` are both asserted
   and for eight ``clk_core`` cycles after the dividers restart. A reset of one
   domain alone leaves it running.
@@ -116,7 +114,7 @@ Resets
 
 The three resets are asynchronous and active low at the pins. Each reaches
 only reset synchronizers, and the logic leaves reset within five edges of its
-own clock after the pin is released, so its clock must run during the
+clock after the pin is released. Its clock must therefore run during the
 release. ``scan_mode`` is static and may change only while all three resets
 are asserted.
 
@@ -142,7 +140,7 @@ Port budgets
 ------------
 
 The ingress, egress, OAM and ring figures are the specification's. The scan
-figures and every figure of the shift mode are derived in the specification's
+figures and all figures of the shift mode are derived in the specification's
 Port budgets section, from the tester and the lockup latches.
 
 ===========================  =====  ========  =========  ==========================  ==================
@@ -160,9 +158,9 @@ other inputs                 shift  clk_scan  3.0        0                      
 other outputs, ``clk_oam``   shift  clk_scan  3.0        may change 0.3 ns early     mean arrival
 ===========================  =====  ========  =========  ==========================  ==================
 
-Every input is taken as driven by a ``BUFx2_ASAP7_75t_R`` and every output
-drives 2 fF. In functional mode nothing may sample ``scan_out``, and ``scan_in``
-must be held.
+Each input is taken as driven by a ``BUFx2_ASAP7_75t_R`` and each output
+drives 2 fF. In functional mode nothing may sample ``scan_out``, and
+``scan_in`` must be held.
 
 The top's flow repairs ingress against 450 ps instead of 400 ps, after the
 clock tree and on global-route parasitics (``flow/fxrx/flat_margin.tcl``).
@@ -190,17 +188,17 @@ total, of which leakage 2.3               227.4
 ========================================  ==========
 
 The partition run (record fxrx_intf/11) gives 20.93 mW for one copy on the
-same workload, so the four come to 83.7 mW there. We have not traced how the
-top run arrives at its figure for the partitions, so the chip should budget
-the larger total. At 0.7 V that is 0.32 A in each rail.
+same workload, and the four come to 83.7 mW there. Because we have not
+traced how the top run arrives at its figure for the partitions, the chip
+should budget the larger total. At 0.7 V that is 0.32 A in each rail.
 
-The static IR-drop limit of 3% per rail is shared, since the drops of the two
-levels add: 1.5% inside a partition and 1.5% in the grid of the top. The
-partition run gives 0.40% in each rail. The IR check of the top's sign-off
-is open, because it feeds the current of each partition into one node (see
-Open items), so the top's figures come from ``make ir-fxrx`` (record
-checks/14), which draws each partition's current through the pin shapes of
-its abstract. On the release layout (record checks/19) it gives:
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. A partition gets 1.5% and the grid of the top 1.5%. The
+partition run gives 0.40% in each rail. The IR check of the top's sign-off is
+open, because it feeds the current of each partition into one node (see Open
+items). The top's figures therefore come from ``make ir-fxrx`` (record
+checks/14), which draws each partition's current through the pin shapes of its
+abstract. On the release layout (record checks/19) it gives:
 
 =====  =========  ==============  ======================
 rail   top cells  partition pins  with the partition
@@ -214,7 +212,7 @@ their pins, which are the 19 M9 straps of each rail at the top and the 11 M6
 shapes of each rail at a partition.
 
 The chip grid must therefore feed every M9 strap of both rails along its
-whole length and carry 0.32 A in each rail. Its own drop up to the straps is
+whole length and carry 0.32 A in each rail. Its drop up to the straps is
 outside the 3% of the block.
 
 Scan
@@ -238,15 +236,15 @@ The tester must meet these rules while it shifts:
   edge. These windows take the clock arrivals of the layout of the release
   run (record fxrx/17).
 
-Capture cycles (``scan_en`` low under ``scan_mode``) have no constraints of
-their own, as listed under Open items.
+Capture cycles (``scan_en`` low under ``scan_mode``) have no dedicated
+constraints, as listed under Open items.
 
 Timing exceptions
 -----------------
 
 Each exception has its reason beside it in the constraints. A session on the
 routed databases of the release layouts (``make exception-paths``, records
-fxrx/17 and fxrx_intf/11) found every one of them matching paths or loads,
+fxrx/17 and fxrx_intf/11) found each of them matching paths or loads,
 except the case analysis on ``scan_mode`` in the partition, whose port
 reaches no logic there, and the generated clock ``clk_oam``, which clocks
 no register and serves as the reference of the OAM port budgets. The
@@ -434,10 +432,10 @@ the layout and are written again after each rebuild.
 The partition's files keep its hold uncertainty per crossing and beat A's
 multicycle.
 
-Each Liberty model holds one corner and is written in a session of its own,
+Each Liberty model holds one corner and is written in a separate session,
 from the functional constraints without driving cells. The partition's
 models also leave out the hold uncertainty between its clocks, because the
-top times its own trees. The top's models read the SRAM's typical view and
+top times those trees. The top's models read the SRAM's typical view and
 the partition's model of the same corner.
 
 The OAM port's registers run on clk_div4 inside the top, so the model writer
