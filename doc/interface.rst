@@ -57,7 +57,7 @@ Transfers
   ``clk_oam`` edge. While ``oam_valid`` is high and ``oam_ready`` low,
   ``oam_instance`` and ``oam_data`` do not change.
 * Ring: one word enters at ``ring_in`` and one leaves at ``ring_out`` at every
-  ``clk_ring`` edge, each exactly ten edges after it entered, unless the node
+  ``clk_ring`` edge, each ten edges after it entered, unless the node
   answers a request in its place.
 
 Partition ports
@@ -105,7 +105,7 @@ port                              dir   clock       meaning
 The ``cfg_*`` inputs pass one register at the partition's edge, and
 ``ctl_slip`` one register in the gearbox, so each acts one ``clk_core`` edge
 after the top's register changes. The top holds ``oh_ready`` high whenever
-its clk_div4 logic is out of reset, so a partition is never stalled.
+its clk_div4 logic is out of reset, and a partition is therefore not stalled.
 
 Register map
 ------------
@@ -137,13 +137,13 @@ address  name           kind  reset         fields
 ``searching`` is high while all four interfaces are LOCKED, deskew is enabled
 and the group is not aligned. ``skew_error`` and ``member_error`` describe the
 last failed attempt and clear when the group aligns. Every write of CONTROL
-sets ``deskew_enable`` from bit 0, so a write that clears the counters or
-restarts the search must carry bit 0 as it should stay.
+sets ``deskew_enable`` from bit 0. A write that clears the counters or
+restarts the search must therefore carry bit 0 as it should stay.
 
 Ring access
 -----------
 
-A request to node 5 is answered in its own slot, ten ``clk_ring`` cycles after
+A request to node 5 is answered in the same slot, ten ``clk_ring`` cycles after
 its header entered. The access starts three cycles after the header, crosses
 to ``clk_core`` and is made at one ``clk_core`` edge, the access edge.
 Requests whose headers are at least six ``clk_ring`` cycles apart are always
@@ -182,9 +182,10 @@ LOCK_CONFIG written during traffic or a relock       The partitions sample the n
 ``deskew_enable`` cleared while aligned or           The attempt or the alignment ends at once, egress carries gaps
 searching                                            from the next word, slips and delays return to zero, and
                                                      nothing is counted.
-``realign`` written                                  As a relock. Neither count counts.
+``realign`` written                                  As a relock. Neither count is incremented.
 relock of one interface during an attempt or         The attempt or the alignment ends, egress carries gaps, and the
-while aligned                                        search restarts once all four are LOCKED. Neither count counts.
+while aligned                                        search restarts once all four are LOCKED. Neither count is
+                                                     incremented.
 ===================================================  ================================================================
 
 OAM port
@@ -192,8 +193,8 @@ OAM port
 
 Each partition captures the words of all four instances from one OH beat
 together and offers them one at a time, instance 0 first. The top takes each
-into the holding register of its instance, so words of different
-partitions arriving in one ``clk_div4`` cycle never meet.
+into the holding register of its instance, and words of different
+partitions arriving in one ``clk_div4`` cycle therefore do not meet.
 
 ==========================================  ================================================================
 case                                        outcome
@@ -223,13 +224,13 @@ never both. All sixteen share one address sequence.
 
 * A word launched on ``clk_div2`` is written at the next ``clk_core`` edge, at
   ``write_pointer + 1``, where ``write_pointer`` then advances.
-* Every interface reads at each ``clk_div2`` edge, at ``write_pointer - d[p]``.
+* Each interface reads at every ``clk_div2`` edge, at ``write_pointer - d[p]``.
   With ``d = 0`` it reads the word written one edge before. With ``d = 63`` it
   reads the word that the next edge overwrites, so the read always comes
   first.
 * Both beats of a read word are taken at the next edge, the write edge, into
-  the egress register (beat A) and the hold register (beat B), so the design
-  never needs the read data to hold through a write.
+  the egress register (beat A) and the hold register (beat B), and the read
+  data therefore need not hold through a write.
 * While ``rst_core_n`` holds the logic in reset no word is written. After it,
   the SRAMs still hold old words, which no egress beat shows because the
   group must align again first.
