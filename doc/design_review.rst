@@ -24,7 +24,7 @@ Findings
    * - R1
      - Frame starts at cycles 0, 40, 80 and 110, interface 1 locking last.
        Taking the reference at the last lock picks interface 0 at 6,662 and
-       asks 6,616 beats of delay of interface 1, so the group does not align.
+       gives interface 1 a delay of 6,616 beats, so the group does not align.
      - high
      - Frame starts are compared in a 127-beat window opened after 128 quiet
        beats, and the last one in the window is the reference.
@@ -94,7 +94,7 @@ Findings
      - bench ``resets`` and the sign-off crossings check (reset scheme)
    * - S3
      - One corrupted member number during alignment fails the permutation
-       check, and with no relock the group would stay unaligned for good.
+       check, and with no relock the group would stay unaligned permanently.
      - high
      - A failed attempt retries at the next window with newly captured member
        numbers. OH beats marked by ``fec_err`` are ignored.
@@ -125,7 +125,7 @@ Findings
    * - P2
      - Under a full reset the plain stages of the divided clocks' reset
        synchronizers keep their power-up values, so the divided logic can run
-       unreset after the restart.
+       without a reset after the restart.
      - high
      - All stages of those synchronizers are cleared while the dividers are
        held.
