@@ -68,13 +68,16 @@ Findings
      - Four 58 um partitions with 10 um channels need 262 um against a 260 um
        outline.
      - medium
-     - Partitions about 115 x 56 um, outline about 390 x 275 um.
+     - Partitions about 115 x 56 um, outline about 390 x 275 um. Built as
+       124.308 x 62.1 um partitions with 10.24 to 10.28 um channels in a
+       412.83 x 302.94 um outline (floorplan check, record checks/19).
      - floorplan check in CI and the sign-off macros check
    * - R7
      - 10 um SRAM pin channels hold rows shorter than 14 um, which get no tap
        cells.
      - medium
-     - 15 um pin channels.
+     - 15 um pin channels. Built with 16.16 um or more (floorplan check,
+       record checks/19).
      - ``signoff run --early`` on the placed top (tap rule) and the sign-off
        placement check
    * - S1

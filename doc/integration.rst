@@ -277,7 +277,7 @@ those registers. None of them is on a scan chain.
      - The dividers are clk_core registers, and a clock generated at their
        outputs stops the tree builder.
      - Edges coincide by construction. Flat timing of both levels (record
-       checks/09) times every crossing. In ``fxrx_gearbox`` the assertion
+       checks/19) times every crossing. In ``fxrx_gearbox`` the assertion
        ``phase_alternates`` checks that the phase register alternates, and
        ``beat_a_still_at_word_edge`` that it agrees with every clk_div2 edge.
    * - clk_oam generated at its port
@@ -346,7 +346,7 @@ those registers. None of them is on a scan chain.
      - partition
      - func
      - The dividers sit at the top.
-     - Flat timing of both levels (record checks/09).
+     - Flat timing of both levels (record checks/19).
    * - hold uncertainty of 40 ps from clk_core to a divided clock and
        between the divided clocks, and 58 ps from a divided clock to clk_core
      - partition
@@ -356,8 +356,9 @@ those registers. None of them is on a scan chain.
        partition's clocks, from the pin arrivals of the routed top at FF in
        the clock-tree trial of record fxrx/14. The timing views leave them
        out, because the top times its own trees.
-     - Flat timing of both levels, last run with the earlier single figure
-       of 60 ps (record checks/09).
+     - Flat timing of both levels on the release layout (record checks/19),
+       which times each crossing from the routed trees' arrivals under the
+       top's constraints instead of these figures.
    * - one-cycle hold multicycle from beat A (``u_gearbox.first_*``) into
        the word register (``u_gearbox.wrd_*``)
      - partition
@@ -375,7 +376,7 @@ those registers. None of them is on a scan chain.
      - func
      - The port registers of the top are clocked up to 85 ps ahead, less the
        port buffer.
-     - Inside clk_core. Flat timing (record checks/09).
+     - Inside clk_core. Flat timing (record checks/19).
    * - word output of 330 ps
      - partition
      - func
@@ -404,7 +405,7 @@ those registers. None of them is on a scan chain.
      - func
      - Derived from the floorplan of the top, each with its reason in the
        constraints.
-     - Each inside one clock. Flat timing (record checks/09).
+     - Each inside one clock. Flat timing (record checks/19).
 
 Hand-off views
 --------------
@@ -465,7 +466,7 @@ Open items
   open on its rtl check, which pairs one correlator register
   (``u_corr.hit[5]``) wrongly, while the routed netlist is proved equal to
   the RTL. Both faults were seen again in the release run.
-* The flat hierarchy's margins are thin in two places (record checks/19).
+* The flat hierarchy's margins are thin in three places (record checks/19).
   The worst hold at FF is +2.5 ps, the scan input of a crossbar egress
   register, and the worst ingress setup is +7.6 ps at SS, which is all the
   room beyond the decoders' 400 ps input budget. The clk_core insertion delay

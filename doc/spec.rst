@@ -145,8 +145,9 @@ first valid beat after a clk_core reset has no previous beat, so it leaves as
 a gap and is not tested by the correlator. ``wrd_data`` is undefined on gap
 beats, where only ``wrd_valid`` and ``wrd_sof`` are defined (zero).
 
-The ``cfg_*`` inputs and ``ctl_slip`` pass one register at the partition's
-edge, so they act one clk_core cycle after the top's register changes.
+The ``cfg_*`` inputs pass one register at the partition's edge, and
+``ctl_slip`` one register in the gearbox, so each acts one clk_core cycle
+after the top's register changes.
 
 Correlator
 ~~~~~~~~~~
@@ -541,8 +542,8 @@ clk_core edge   where        work
 The reference interface (the last to arrive) has a latency of 9 cycles for
 all beats, at all rotation offsets and in either half of a word. The frame
 start of the reference always takes this path, and the latency is therefore
-the same after each relock. The bound is 12 cycles with one spare stage, so
-at most two stages may be added.
+the same after each relock. The bound is 12 cycles, which leaves room for
+three more clk_core stages on the path.
 
 Throughput
 ----------
@@ -740,7 +741,7 @@ them by port. Each counts from the mean arrival of its clock at the registers
 of its level, except those of the OAM port, which count from ``clk_oam`` at
 its pin. The scan ports, and all ports in ``shift``, have no figure from
 outside, so we derive theirs from the tester and from the lockup latches of
-the top. Arrivals and slacks below are those of the layout of run fxrx/13.
+the top. Each arrival and slack below names the run it comes from.
 
 Flat timing of the hierarchy counts each budget from the mean arrival over
 the registers of both levels, which at SS lies about 46 ps after the top's
