@@ -10,7 +10,8 @@ parasitics and netlist simulations. Every check passes.
 check                      result  figures
 =========================  ======  ==========================================================
 floorplan, partition       pass    utilization 56.4% placed, pin sides, 8 chains of 627 or 628
-floorplan, top             pass    aspect 1.363, channels 10.24 to 10.28 um, pin sides
+floorplan, top             pass    aspect 1.363, channels 10.24 to 10.28 um, SRAM pin
+                                   channels 16.16 to 70.21 um, pin sides
 scan shift, partition      pass    5,018 scan flops on 8 chains, every SE pin follows scan_en
 scan shift, top            pass    25,112 scan flops on 8 chains (3,138 to 3,142), 32 plain
                                    flops, every chain shifts its pattern
