@@ -1,0 +1,39 @@
+CI time on a clean checkout, idle machine
+=========================================
+
+``time env -u HOME bash .ci/run`` in a fresh clone of commit 805696c with an
+empty build folder, 15:00 to 15:19 on 2026-12-21, with nothing else running
+on the 15-core machine. ``scripts/ci.sh`` ran its 14 steps on its default
+thread counts (mutants 10, flow 4, top early run 3, long bench 2, the rest 1).
+
+Result: 14 passed, 0 failed; the scheduler's own count was 1,163 s and the
+whole command, with the package installs, took 1,169.6 s (19 min 30 s),
+within the aim of 20 minutes.
+
+=====================  ========  =======
+step                   threads   seconds
+=====================  ========  =======
+mutants-fxrx           10        1,163
+early-fxrx             3         430
+early-fxrx_intf        1         424
+bench-long             2         276
+function-fxrx          1         249
+function-fxrx_intf     1         162
+partition-equivalence  1         132
+top-place              4         127
+partition-views        4         105
+model                  1         79
+partition-place        4         73
+top-synthesis          4         6
+top-floorplan          1         5
+lock                   1         1
+=====================  ========  =======
+
+The mutant step still sets the wall time, as in checks/17. The margin is
+30 s, so a run on a loaded machine goes over the aim: the three earlier
+clean-clone runs of checks/17 took 21 min 50 s to 25 min 27 s beside other
+work.
+
+The clone stood alone, without the locked limits beside it, so the lock step
+(``signoff lock``) printed N/A and compared nothing; the lock is compared by
+the sign-off runs of ``make signoff`` in a checkout that has them.
