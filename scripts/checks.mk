@@ -30,10 +30,10 @@ CHECK_FF_LIBS = $(ASAP7_FF_LIBS) $(ASAP7_DIR)/lib/NLDM/fakeram7_64x256.lib
 require = @for file in $(1); do test -s $$file || { echo "$@: $$file is missing"; exit 1; }; done
 
 .PHONY: checks checks-fxrx scan-shift-fxrx_intf scan-shift-fxrx reset-xcheck-fxrx_intf latency-fxrx ir-fxrx endpoint-slack-fxrx \
-  reset-xcheck-fxrx clock-report-fxrx_intf clock-report-fxrx flat-timing vt-share-all
+  reset-xcheck-fxrx clock-report-fxrx_intf clock-report-fxrx flat-timing vt-share-all capture-hold
 
 # The router's sessions of these checks keep to the checks' thread count
-scan-shift-fxrx_intf scan-shift-fxrx clock-report-fxrx_intf clock-report-fxrx flat-timing: \
+scan-shift-fxrx_intf scan-shift-fxrx clock-report-fxrx_intf clock-report-fxrx flat-timing capture-hold: \
   NUM_CORES = $(CHECK_THREADS)
 
 checks: scan-shift-fxrx_intf reset-xcheck-fxrx_intf clock-report-fxrx_intf
@@ -191,6 +191,28 @@ flat-timing:
 	done; done
 	$(PYTHON) scripts/flat_compare.py --flat $(CHECKS_DIR)/flat/flat_timing.tsv \
 	  --level fxrx=$(FXRX_SIGNOFF_OUT) --level fxrx_intf=$(INTF_SIGNOFF_OUT)
+
+# CAPTURE HOLD
+# A capture cycle under scan_mode: one clk_scan pulse with scan_en low, through
+# every clock mux, flat with each partition copy in place, one session for each
+# corner. Every endpoint with negative hold slack is a miss.
+CAPTURE_CORNERS ?= SS FF
+
+capture-hold:
+	$(call require,$(FXRX_SIGNOFF_OUT)/layout/final.v $(INTF_SIGNOFF_OUT)/layout/final.v \
+	  $(foreach corner,$(CAPTURE_CORNERS),$(FXRX_SIGNOFF_OUT)/parasitics/$(corner).spef $(INTF_SIGNOFF_OUT)/parasitics/$(corner).spef))
+	mkdir -p $(CHECKS_DIR)/capture
+	@for corner in $(CAPTURE_CORNERS); do \
+	  libs="$(CHECK_SS_LIBS)"; [ $$corner = FF ] && libs="$(CHECK_FF_LIBS)"; \
+	  LEF_FILES="$(ASAP7_LEFS) $(ASAP7_DIR)/lef/fakeram7_64x256.lef" LIB_FILES="$$libs" TOP=fxrx \
+	    TOP_NETLIST=$(FXRX_SIGNOFF_OUT)/layout/final.v BLOCK_NETLIST=$(INTF_SIGNOFF_OUT)/layout/final.v \
+	    TOP_SPEF=$(FXRX_SIGNOFF_OUT)/parasitics/$$corner.spef BLOCK_SPEF=$(INTF_SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    BLOCK_INSTANCES="$(FXRX_BLOCK_INSTANCES)" SDC=$(abspath constraints/fxrx.capture.sdc) \
+	    CORNER=$$corner HOLD_FLOOR=0 REPORT=$(CHECKS_DIR)/capture/hold_$$corner.tsv \
+	    $(call pnr_script,scripts/capture_hold.tcl,$(CHECKS_DIR)/capture/capture_$$corner.log) || exit 1; \
+	done
+	$(PYTHON) scripts/capture_hold.py $(foreach corner,$(CAPTURE_CORNERS),--corner $(corner) $(CHECKS_DIR)/capture/hold_$(corner).tsv) \
+	  --summary $(CHECKS_DIR)/capture/summary.txt
 
 # THRESHOLD SHARE AND UTILIZATION OF BOTH LEVELS
 # Each partition counts once for every instance the top holds
