@@ -236,8 +236,10 @@ The tester must meet these rules while it shifts:
   edge. These windows take the clock arrivals of the layout of the release
   run (record fxrx/17).
 
-Capture cycles (``scan_en`` low under ``scan_mode``) have no dedicated
-constraints, as listed under Open items.
+Capture cycles (``scan_en`` low under ``scan_mode``) run on ``clk_scan``
+too. The sign-off times no capture mode; ``make capture-hold`` times one with
+``constraints/fxrx.capture.sdc`` and finds hold misses on the ring's request
+handshake, listed under Open items with the registers to mask.
 
 Timing exceptions
 -----------------
@@ -471,10 +473,16 @@ Open items
   register, and the worst ingress setup is +7.6 ps at SS, which is all the
   room beyond the decoders' 400 ps input budget. The clk_core insertion delay
   is 588.3 ps at SS, 6.7 ps under 595 ps.
-* Capture cycles under ``scan_mode`` are not constrained. In shift mode the
-  divided and ring trees ran up to 300 ps ahead of the ``clk_core`` tree on
-  the first routed layout (record fxrx/09), and hold between them is
-  unchecked for a capture pulse on ``clk_scan``.
+* Capture cycles under ``scan_mode`` run on ``clk_scan`` and are no mode of
+  the sign-off. ``make capture-hold`` times them flat on the release layout
+  (record checks/22): 42 registers of the ring's request handshake from
+  ``clk_ring`` to ``clk_core`` miss hold by up to 215.1 ps at SS and
+  148.4 ps at FF, because clk_scan reaches the short ring tree about 300 ps
+  before the ``clk_core`` leaves, and ``ring_out`` misses at the capture
+  strobe as in shift. Nothing else misses. A test program for this layout
+  masks the captured values of ``reg_address``, ``reg_write_data``,
+  ``reg_write`` and the first stage of ``u_request_sync`` in ``u_ring``, and
+  ``ring_out``.
 * The top run counts 131.7 mW for the four partitions, against 83.7 mW from
   the partition run.
 * Every SRAM figure rests on the typical-only view of the kit with a 10%

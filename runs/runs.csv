@@ -57,3 +57,4 @@ fxrx/17-signoff-whole,fxrx,sign-off whole,34d370c release run,0.0,0.0,2.5,,0,766
 checks/19-routed-checks,both,own checks,34d370c release layouts,0.0,,2.5,,,,,"all pass: clk_core skew 82.5 ps, insertion 588.3 ps SS; flat hold +2.5 ps FF, egress hold +14.3 ps FF, ingress setup +7.6 ps SS; IR 1.152%/1.554%; SLVT 17.9%; latency 9"
 checks/20-handoff-views,both,hand-off views,34d370c release layouts,,,,,,,,"make handoff 4 min on 3 threads; clk_oam 626.0 to 651.1 ps SS, 374.0 to 395.0 ps FF; OAM hold to oam_valid 172.2 ps FF"
 checks/21-ci-time,both,ci,805696c,,,,,,,,"14 passed in 19 min 30 s on a clean checkout with nothing else running; mutant step 1,163 s sets the time"
+checks/22-capture-hold,fxrx,own check,"34d370c release layouts, files of this commit",,,-215.1,,,,,"capture under scan_mode on clk_scan: 42 ring-to-core handshake registers miss hold (-215.1 ps SS, -148.4 ps FF), ring_out 4 SS / 14 FF; nothing else misses"
