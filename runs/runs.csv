@@ -58,3 +58,6 @@ checks/19-routed-checks,both,own checks,34d370c release layouts,0.0,,2.5,,,,,"al
 checks/20-handoff-views,both,hand-off views,34d370c release layouts,,,,,,,,"make handoff 4 min on 3 threads; clk_oam 626.0 to 651.1 ps SS, 374.0 to 395.0 ps FF; OAM hold to oam_valid 172.2 ps FF"
 checks/21-ci-time,both,ci,805696c,,,,,,,,"14 passed in 19 min 30 s on a clean checkout with nothing else running; mutant step 1,163 s sets the time"
 checks/22-capture-hold,fxrx,own check,"34d370c release layouts, files of this commit",,,-215.1,,,,,"capture under scan_mode on clk_scan: 42 ring-to-core handshake registers miss hold (-215.1 ps SS, -148.4 ps FF), ring_out 4 SS / 14 FF; nothing else misses"
+release/01-release-bars,fxrx_intf,release bars,"34d370c release layouts, files of 21d082a",37.7,0.0,8.3,,0,4342.6,30323,"SIGNOFF FAIL under --release: 27 passed, rtl failed on its tool: item alone; record 20/20"
+release/01-release-bars,fxrx,release bars,"34d370c rebuilt layouts, files of eca1f19",0.0,0.0,2.5,,0,7667.6,58476,"SIGNOFF FAIL under --release: 28 passed, ir (tool:) and levels (partition's tool: row) failed; record 20/20"
+release/01-rebuild,both,sign-off whole,34d370c clean checkout on a replaced machine,0.0,0.0,2.5,,0,,,"make signoff 1 h 33 min: fxrx_intf OPEN (rtl tool:), fxrx OPEN (ir tool:, levels); recorded figures equal the release run's; own checks all pass with checks/19's figures"
