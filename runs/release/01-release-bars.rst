@@ -85,3 +85,14 @@ rebuild have the MD5 sums below, for comparison by later rebuilds:
 
    79b8c12ebdf14277cf1298ad0c91efe1  build/fxrx_intf/6_final.def
    fc68b0eb01ef4f728e8a835c5017ac1b  build/fxrx/6_final.def
+
+The partition's run under the release bars, repeated on this rebuild with
+the files of commit eca1f19, 17:56 to 18:18, gave the verdict of the first
+build again:
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 5 items passed, 1023 s
+         fail registers: 1 of 5017 registers' next states differ from the RTL: u_corr.hit[5] [open: tool: ...]
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL fxrx_intf (not signed off): 27 passed; failed: rtl
