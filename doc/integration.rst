@@ -467,7 +467,8 @@ Open items
   the partition's open verdict. The partition's run (record fxrx_intf/11) is
   open on its rtl check, which pairs one correlator register
   (``u_corr.hit[5]``) wrongly, while the routed netlist is proved equal to
-  the RTL. Both faults were seen again in the release run.
+  the RTL. Both faults were seen again in the release run and in its
+  rebuild on a replaced machine (record release/01).
 * The flat hierarchy's margins are thin in three places (record checks/19).
   The worst hold at FF is +2.5 ps, the scan input of a crossbar egress
   register, and the worst ingress setup is +7.6 ps at SS, which is all the
