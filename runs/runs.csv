@@ -61,3 +61,4 @@ checks/22-capture-hold,fxrx,own check,"34d370c release layouts, files of this co
 release/01-release-bars,fxrx_intf,release bars,"34d370c release layouts, files of 21d082a",37.7,0.0,8.3,,0,4342.6,30323,"SIGNOFF FAIL under --release: 27 passed, rtl failed on its tool: item alone; record 20/20"
 release/01-release-bars,fxrx,release bars,"34d370c rebuilt layouts, files of eca1f19",0.0,0.0,2.5,,0,7667.6,58476,"SIGNOFF FAIL under --release: 28 passed, ir (tool:) and levels (partition's tool: row) failed; record 20/20"
 release/01-rebuild,both,sign-off whole,34d370c clean checkout on a replaced machine,0.0,0.0,2.5,,0,,,"make signoff 1 h 33 min: fxrx_intf OPEN (rtl tool:), fxrx OPEN (ir tool:, levels); recorded figures equal the release run's; own checks all pass with checks/19's figures"
+checks/21-ci-time,both,ci,faf1061,,,,,,,,second idle run with the locked limits beside the clone: 14 passed in 21 min 51 s; aim 20 min met in one of two idle runs

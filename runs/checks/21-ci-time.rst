@@ -8,7 +8,7 @@ thread counts (mutants 10, flow 4, top early run 3, long bench 2, the rest 1).
 
 Result: 14 passed, 0 failed; the scheduler's own count was 1,163 s and the
 whole command, with the package installs, took 1,169.6 s (19 min 30 s),
-within the aim of 20 minutes.
+within the aim of 20 minutes (a second run, below, was not).
 
 =====================  ========  =======
 step                   threads   seconds
@@ -37,3 +37,23 @@ work.
 The clone stood alone, without the locked limits beside it, so the lock step
 (``signoff lock``) printed N/A and compared nothing; the lock is compared by
 the sign-off runs of ``make signoff`` in a checkout that has them.
+
+Second run
+----------
+
+The same command on a fresh clone of commit faf1061, 18:23 to 18:45, again
+with nothing else running, and this time with the locked limits beside the
+clone (``signoff lock``: LOCK PASS, 0 of 2 locked files missing or changed):
+14 passed, 0 failed, in 1,311.0 s (21 min 51 s). Every step took 10 to 30%
+longer than in the first run (mutants 1,302 s, early-fxrx 482 s, function-fxrx
+325 s, bench-long 320 s), so the aim of 20 minutes is met in one of the two
+runs on an idle machine and missed by 1 min 51 s in the other.
+
+The files of the mutant step show where its time goes: the mutated netlist
+and the first bench build are ready 1 min 5 s in and the unmutated bench
+runs end near 3 min, then nothing is written for 8 min 40 s until the first
+mutant run at 11 min 37 s; the mutant runs end at 17 min 28 s, and the
+proofs of the survivors at 21 min 47 s. The first 11.5 minutes run on one
+thread inside the sign-off command, so more threads for the step would
+shorten only its last ten minutes, and the other steps could not then run
+beside it without oversubscribing the machine. No change was made.
