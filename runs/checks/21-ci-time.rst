@@ -50,10 +50,11 @@ longer than in the first run (mutants 1,302 s, early-fxrx 482 s, function-fxrx
 runs on an idle machine and missed by 1 min 51 s in the other.
 
 The files of the mutant step show where its time goes: the mutated netlist
-and the first bench build are ready 1 min 5 s in and the unmutated bench
-runs end near 3 min, then nothing is written for 8 min 40 s until the first
-mutant run at 11 min 37 s; the mutant runs end at 17 min 28 s, and the
-proofs of the survivors at 21 min 47 s. The first 11.5 minutes run on one
-thread inside the sign-off command, so more threads for the step would
-shorten only its last ten minutes, and the other steps could not then run
-beside it without oversubscribing the machine. No change was made.
+is written 1 min 3 s in and the unmutated bench runs end near 3 min. Two
+preparation steps of the command, started at 1 min 2 s, write their logs
+(``spread.log``, ``proof.log``) only at 10 min 31 s and 10 min 50 s, and the
+mutant runs and proofs then start at 11 min 14 s; the last mutant run ends at
+17 min 28 s and the last proof at 21 min 47 s. The first 11 minutes use at
+most two threads inside the sign-off command, so more threads for the step
+would shorten only its last ten minutes, and the other steps could not then
+run beside it without oversubscribing the machine. No change was made.
