@@ -46,3 +46,7 @@ time. About 10 minutes of it is a single-threaded model build inside the
 sign-off command, and about 4 minutes the last survivor, top mutant 106,
 which runs through the whole bench before its proof (runs/checks/12). The
 aim of 20 minutes is met only on an idle machine.
+
+Correction: record checks/21 reads the mutant step's files. Its first 11
+minutes are two preparation processes of the command that run side by
+side, not one single-threaded model build.
