@@ -7,9 +7,10 @@ cd "$(dirname "$0")/.."
 # Steps run side by side, each on a fixed thread count, and a step starts only
 # while the running ones leave it room within CI_THREADS (15 on the CI machine).
 # The mutants are the longest step and take 10 from the start, although two
-# preparation processes of the command fill their first eleven minutes. The partition's
-# placement and views and the top's synthesis and placement follow one another
-# on 4, and the top's early run takes 3, since its audits run one at a time.
+# preparation processes of the command fill their first eleven minutes. The
+# partition's placement and views and the top's synthesis and placement follow
+# one another on 4, and the top's early run takes 3, since its audits run one
+# at a time.
 # The function, model, equivalence and partition early steps take 1 each in
 # what is left. The long bench step takes 2 and builds the RTL bench and its
 # mutant side by side, one thread each, once the early runs leave room.
