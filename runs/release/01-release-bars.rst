@@ -78,11 +78,12 @@ committed ones of the release run in every line, and the project's checks
 gave the figures of record checks/19 again (clk_core insertion 588.3 ps and
 skew 82.5 ps at SS, 69.7 ps at FF; crossings within 54.1 ps; flat hold
 +2.5 ps at FF; IR 1.152% for the top and 1.554% with the partition; SLVT
-17.9%; latency 9 cycles in all eight relock runs). ``make handoff`` on the rebuild, 18:45 to
-18:50, built every view again (exit 0) with the figures of record checks/20
-(clk_core to clk_oam 626.0 to 651.1 ps at SS and 374.0 to 395.0 ps at FF;
-OAM hold to ``oam_valid`` 172.2 ps at FF). The final DEFs of this rebuild
-have the MD5 sums below, for comparison by later rebuilds:
+17.9%; latency 9 cycles in all eight relock runs). ``make handoff`` on
+the rebuild, 18:45 to 18:50, built every view again (exit 0) with the
+figures of record checks/20 (clk_core to clk_oam 626.0 to 651.1 ps at SS and
+374.0 to 395.0 ps at FF; OAM hold to ``oam_valid`` 172.2 ps at FF). The final
+DEFs of this rebuild have the MD5 sums below, for comparison by later
+rebuilds:
 
 .. code-block:: text
 
