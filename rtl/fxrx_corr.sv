@@ -76,7 +76,7 @@ module fxrx_corr
   end
 
   // STAGE A: PARTIAL COUNTS
-  logic [4:0] part_count [CORR_OFFSETS][PARTS];
+  logic [PARTS-1:0][4:0] part_count [CORR_OFFSETS];
 
   for (genvar slot = 0; slot < CORR_OFFSETS; slot++) begin : g_slot_count
     logic [AM_BITS-1:0] mismatch;

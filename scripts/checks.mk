@@ -29,7 +29,7 @@ CHECK_FF_LIBS = $(ASAP7_FF_LIBS) $(ASAP7_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 require = @for file in $(1); do test -s $$file || { echo "$@: $$file is missing"; exit 1; }; done
 
-.PHONY: checks checks-fxrx scan-shift-fxrx_intf scan-shift-fxrx reset-xcheck-fxrx_intf latency-fxrx ir-fxrx endpoint-slack-fxrx \
+.PHONY: checks checks-fxrx frozen-equal scan-shift-fxrx_intf scan-shift-fxrx reset-xcheck-fxrx_intf latency-fxrx ir-fxrx endpoint-slack-fxrx \
   reset-xcheck-fxrx clock-report-fxrx_intf clock-report-fxrx flat-timing vt-share-all capture-hold
 
 # The router's sessions of these checks keep to the checks' thread count
@@ -287,3 +287,11 @@ endpoint-slack-fxrx:
 	    $(call pnr_script,scripts/endpoint_slack.tcl,$(CHECKS_DIR)/slack/$${mode}_$$corner.log) || exit 1; \
 	done; done
 	@cat $(CHECKS_DIR)/slack/endpoints.tsv
+
+# FROZEN RTL
+# The current RTL against the frozen RTL of release 1.0 (scripts/frozen_equal.sh):
+# a sequential proof of the one module that has changed since.
+FROZEN_RTL_COMMIT ?= 34d370c
+.PHONY: frozen-equal
+frozen-equal:
+	bash scripts/frozen_equal.sh $(FROZEN_RTL_COMMIT) $(CHECKS_DIR)/frozen
