@@ -188,7 +188,7 @@ $(FXRX_STAMPS)/cts: FORCE | $(FXRX_DIR)/3_place.def
 $(FXRX_DIR)/4_cts.def: $(FXRX_STAMPS)/cts
 	$(FXRX_FLOW) do-cts
 	$(call fxrx_save,4_cts)
-	@grep -E "FLW-098[3-6]" $(FXRX_DIR)/logs/4_1_cts.log | tail -40
+	@grep -E "FLW-(098[3-6]|0995)" $(FXRX_DIR)/logs/4_1_cts.log | tail -40
 
 # GLOBAL ROUTE
 # Congestion and timing are judged here, before the detailed route.

@@ -163,11 +163,11 @@ proc pin_arrival {pin clock} {
 # Buffers in front of PIN (or after the driver of NET) until the arrival at
 # PIN reaches TARGET within TOLERANCE. The last buffer is swapped for faster
 # cells of the list where it overshoots.
-proc delay_to {pin clock target tolerance cells {net ""}} {
+proc delay_to {pin clock target tolerance cells {net ""} {limit 12}} {
   set block [ord::get_db_block]
   set arrival [pin_arrival $pin $clock]
   set added 0
-  while {$arrival < $target - $tolerance && $added < 12} {
+  while {$arrival < $target - $tolerance && $added < $limit} {
     set name [string map {/ _ . _ \[ _ \] _} [expr {$net eq "" ? $pin : $net}]]
     if {$net eq ""} {
       set buffer [insert_buffer -load_pins [list $pin] -buffer_cell [lindex $cells 0] \
@@ -282,6 +282,53 @@ foreach partition $partitions {
   utl::info FLW 984 [format "%s/clk_core: %d delay buffers, %.1f ps for %.1f ps." \
     $partition $added $arrival $target]
 }
+# SCAN CLOCK AT THE RING
+# Under scan_mode every clock mux passes clk_scan, in shift and in a capture
+# cycle. The ring's tree is far shorter than the clk_core tree, which the
+# partitions' arrival order makes long, so clk_scan would reach the clk_ring
+# registers about 300 ps before the clk_core registers, and the ring's
+# request handshake into clk_core would miss hold in a capture cycle. Delay
+# buffers in front of the ring mux's scan input bring the clk_ring registers
+# to the clk_core registers' mean arrival on clk_scan. They lie on the scan
+# branch alone, so functional timing does not see them. The arrivals are
+# measured at SS on a clock of clk_scan's port, with scan_mode held at 1 for
+# the measurement only.
+proc mean_arrival {pins clock} {
+  set times {}
+  foreach pin $pins {
+    set time [::arrivals::at_pin $pin slow $clock]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {[llength $times] == 0} {
+    error "no register of the list is reached by $clock"
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set ring_pins [dict keys [dict get [::clock_arrival::sinks clk_ring] slow]]
+set core_pins {}
+dict for {pin time} [dict get [::clock_arrival::sinks clk_core] slow] {
+  if {![string match "u_clkgen.*" [get_full_name [$pin instance]]]} {
+    lappend core_pins $pin
+  }
+}
+create_clock -name scan_probe -period 10000 [get_ports clk_scan]
+set_propagated_clock [get_clocks scan_probe]
+set_case_analysis 1 [get_ports scan_mode]
+estimate_parasitics -placement
+set ring_scan [mean_arrival $ring_pins scan_probe]
+set core_scan [mean_arrival $core_pins scan_probe]
+set ring_input [get_full_name [get_pins -of_objects [get_cells u_clkgen.u_mux_ring.u_cell] -filter "name == B1"]]
+set input_target [expr {[pin_arrival $ring_input scan_probe] + $core_scan - $ring_scan}]
+lassign [delay_to $ring_input scan_probe $input_target $tolerance $delay_cells "" 24] added arrival
+set ring_balanced [mean_arrival $ring_pins scan_probe]
+utl::info FLW 995 [format "clk_scan at the clk_ring registers %.1f ps, at the clk_core registers %.1f ps;\
+  %d delay buffers at %s bring the ring to %.1f ps." $ring_scan $core_scan $added $ring_input $ring_balanced]
+set_case_analysis 0 [get_ports scan_mode]
+delete_clock [get_clocks scan_probe]
+estimate_parasitics -placement
+
 foreach inst $::delay_buffers {
   $inst setDoNotTouch 1
 }
