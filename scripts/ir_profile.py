@@ -129,6 +129,8 @@ def main():
                         help='LOWER=CUT: the cut layer between LOWER and the layer above (M6=V6)')
     parser.add_argument('--volts', type=float, required=True)
     parser.add_argument('--tolerance', type=float, default=0.05, help='fraction of the drop')
+    parser.add_argument('--reach', type=float, default=0.2,
+                        help='um: how far from the worst instance a merged grid node may lie')
     args = parser.parse_args()
 
     ohms = parse_ohms(f"{args.ir_dir}/{args.net}.tcl")
@@ -161,6 +163,13 @@ def main():
             edges[b].append((current, a))
 
     starts = [node for node in edges if abs(node[1] - wx) < 1e-3 and abs(node[2] - wy) < 1e-3]
+    if not starts:
+        # The model merges an instance's node with a via node close by.
+        near = [node for node in edges if abs(node[1] - wx) + abs(node[2] - wy) <= args.reach]
+        if near:
+            closest = min(abs(node[1] - wx) + abs(node[2] - wy) for node in near)
+            starts = [node for node in near if abs(node[1] - wx) + abs(node[2] - wy) == closest]
+            print(f"note: no grid node at ({wx:.3f}, {wy:.3f}); starting {closest:.3f} um away")
     if not starts:
         sys.exit(f"ir_profile: no grid node at {instance} ({wx}, {wy})")
     node = max(starts, key=lambda n: sum(c for c, _ in edges[n]))
