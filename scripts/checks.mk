@@ -56,7 +56,8 @@ ROUTED_CHECKS = \
   "vt-share vt-share-all FXRX_VT_DEF=$(FXRX_DIR)/6_final.def INTF_VT_DEF=$(INTF_DIR)/6_final.def" \
   "latency latency-fxrx" \
   "ir ir-fxrx" \
-  "endpoint-slack endpoint-slack-fxrx"
+  "endpoint-slack endpoint-slack-fxrx" \
+  "capture-hold capture-hold"
 
 .PHONY: checks-routed
 checks-routed:

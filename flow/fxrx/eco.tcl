@@ -30,11 +30,27 @@
 # cell adds at FF, calls for, where its setup slack at SS leaves
 # ECO_HOLD_SETUP_ROOM ps plus ECO_PORT_CELL_SETUP_PS for each cell.
 #
+# The stage also times a capture cycle under scan_mode (the clock, mode and
+# uncertainty of constraints/fxrx.capture.sdc: a clock on clk_scan's port,
+# scan_mode at 1, scan_en at 0, ECO_CAPTURE_UNCERTAINTY ps of hold
+# uncertainty), paths launched and captured by that clock alone. The tree hook
+# brings the ring's registers to the clk_core registers' mean arrival at SS,
+# but its delay chain shrinks more than the deep clk_core tree at FF, where
+# the ring's request handshake into clk_core missed hold by up to 34.2 ps on
+# the trial layout of 8dce8d6 (record checks/24). Each top register endpoint
+# under ECO_CAPTURE_HOLD_PS of capture hold slack at SS or FF gets as many
+# delay cells in front of it as ECO_PORT_CELL_PS calls for, where its
+# functional setup slack at SS leaves room as for the ports. Endpoints on a
+# partition's pins are reported and left alone, since a cell there would
+# delay the functional path too. The stage fails if a top register still
+# misses capture hold after the change.
+#
 # Environment: DB_IN, DB_OUT, SDC, LIB_FILES (slow corner), TYPICAL_LIB_FILES,
 # FAST_LIB_FILES, RC_SCRIPT, RCX_RULES, SLEW_LIMIT_PS, ECO_SLEW_MARGIN,
 # CLOCK_SLEW_LIMIT_PS, ECO_CLOCK_MARGIN, ECO_BUFFER, ECO_HOLD_MARGIN,
 # ECO_HOLD_SETUP_ROOM, ECO_HOLD_CELL, ECO_PORTS, ECO_PORT_HOLD_PS,
-# ECO_PORT_CELL_PS, ECO_PORT_CELL_SETUP_PS, FILL_CELLS, WORK_DIR, NUM_CORES,
+# ECO_PORT_CELL_PS, ECO_PORT_CELL_SETUP_PS, ECO_CAPTURE_HOLD_PS,
+# ECO_CAPTURE_UNCERTAINTY, FILL_CELLS, WORK_DIR, NUM_CORES,
 # MIN_ROUTING_LAYER, MIN_CLK_ROUTING_LAYER, MAX_ROUTING_LAYER,
 # ROUTING_ADJUSTMENT.
 
@@ -140,6 +156,88 @@ proc port_hold_worst {pattern} {
   return $worst
 }
 
+# CAPTURE MODE
+# The functional constraints hold scan_mode and scan_en at 0. The capture
+# cycle adds a clock on clk_scan's port and sets scan_mode to 1, which passes
+# clk_scan at every clock mux; it is timed on paths from and to that clock
+# alone, and the functional constraints come back after.
+proc capture_mode {on} {
+  if {$on} {
+    create_clock -name capture_probe -period 10000 [get_ports clk_scan]
+    set_propagated_clock [get_clocks capture_probe]
+    set_clock_uncertainty -hold $::env(ECO_CAPTURE_UNCERTAINTY) [get_clocks capture_probe]
+    set_case_analysis 1 [get_ports scan_mode]
+  } else {
+    set_case_analysis 0 [get_ports scan_mode]
+    delete_clock [get_clocks capture_probe]
+  }
+}
+
+# {slack corner endpoint} of each capture hold path under AIM ps at SS or FF,
+# the worst corner of each endpoint
+proc capture_misses {aim} {
+  set found [dict create]
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -from [get_clocks capture_probe] \
+                    -to [get_clocks capture_probe] -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $aim] {
+      set name [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {![dict exists $found $name] || [lindex [dict get $found $name] 0] > $slack} {
+        dict set found $name [list $slack $corner]
+      }
+    }
+  }
+  set list {}
+  dict for {name entry} $found {
+    lappend list [list {*}$entry $name]
+  }
+  return [lsort -real -index 0 $list]
+}
+
+# {pin cells} for each top register endpoint under AIM ps of capture hold
+# slack; partition pins and ports are reported and left alone
+proc capture_hold {aim step room step_setup} {
+  capture_mode 1
+  set misses [capture_misses $aim]
+  capture_mode 0
+  set found {}
+  foreach entry $misses {
+    lassign $entry slack corner name
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0 || [get_property [get_cells -of_objects $pin] is_macro]} {
+      utl::warn FLW 914 [format "ECO: capture hold at %s is %.1f ps (%s), not on a top register; left alone." \
+        $name $slack $corner]
+      continue
+    }
+    set cells [expr {int(ceil(($aim - $slack) / $step))}]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0] slack]
+    if {$setup eq "" || $setup < $room + $cells * $step_setup} {
+      utl::warn FLW 915 [format "ECO: capture hold at %s is %.1f ps and it has only %s ps of setup room." \
+        $name $slack $setup]
+      continue
+    }
+    lappend found [list $name $cells]
+  }
+  return $found
+}
+
+proc capture_hold_worst {} {
+  capture_mode 1
+  set worst 1e9
+  set where ""
+  foreach corner {slow fast} {
+    set path [lindex [find_timing_paths -path_delay min -corner $corner -from [get_clocks capture_probe] \
+                        -to [get_clocks capture_probe]] 0]
+    if {$path ne "" && [get_property $path slack] < $worst} {
+      set worst [get_property $path slack]
+      set where "[get_full_name [get_property $path endpoint]] ($corner)"
+    }
+  }
+  capture_mode 0
+  return [list $worst $where]
+}
+
 # The pins whose slew is above the aim at a corner, from the report of
 # violators. The clock aim bounds clock paths, the data aim the rest.
 proc slew_violators {aim corner {clock_aim ""}} {
@@ -227,7 +325,16 @@ foreach entry $port_pins {
 }
 utl::info FLW 965 [format "ECO: %d ports of %s under %s ps of hold slack at FF (worst %.1f ps), %d delay cells." \
   [llength $port_pins] $::env(ECO_PORTS) $::env(ECO_PORT_HOLD_PS) [port_hold_worst $::env(ECO_PORTS)] $port_cells]
-if {[llength $nets] == 0 && [llength $hold_pins] == 0 && [llength $port_pins] == 0} {
+set capture_pins [capture_hold $::env(ECO_CAPTURE_HOLD_PS) $::env(ECO_PORT_CELL_PS) \
+  $::env(ECO_HOLD_SETUP_ROOM) $::env(ECO_PORT_CELL_SETUP_PS)]
+set capture_cells 0
+foreach entry $capture_pins {
+  incr capture_cells [lindex $entry 1]
+}
+lassign [capture_hold_worst] capture_before capture_where
+utl::info FLW 912 [format "ECO: %d registers under %s ps of capture hold slack (worst %.1f ps at %s), %d delay cells." \
+  [llength $capture_pins] $::env(ECO_CAPTURE_HOLD_PS) $capture_before $capture_where $capture_cells]
+if {[llength $nets] == 0 && [llength $hold_pins] == 0 && [llength $port_pins] == 0 && [llength $capture_pins] == 0} {
   utl::info FLW 972 "ECO: nothing to change; the database is written unchanged."
   write_db $::env(DB_OUT)
   return
@@ -322,6 +429,26 @@ foreach entry $port_pins {
   }
 }
 
+# Delay cells in front of each register under its capture hold aim, beside
+# it, one after the other
+foreach entry $capture_pins {
+  lassign $entry pin_name cells
+  set box [[sta::sta_to_db_pin [get_pins $pin_name]] getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $block_dbu}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $block_dbu}]
+  for {set cell 0} {$cell < $cells} {incr cell} {
+    set buffer [insert_buffer -load_pins [list $pin_name] -buffer_cell $::env(ECO_HOLD_CELL) \
+      -location [list $x $y] -buffer_name eco_capture_hold -net_name eco_capture_hold]
+    incr count
+    foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+      set other [$iterm getNet]
+      if {$other != "NULL" && [lsearch -exact $touched [$other getName]] < 0} {
+        lappend touched [$other getName]
+      }
+    }
+  }
+}
+
 set resized {}
 utl::info FLW 974 "ECO: $count buffers inserted; [llength $touched] nets to route again."
 
@@ -391,6 +518,21 @@ utl::info FLW 990 [format "ECO: after the change, worst hold slack %.1f ps." $ho
 if {$hold_after < 0} {
   report_checks -path_delay min -digits 1
   utl::error FLW 991 "ECO: hold is still missed after the change."
+}
+lassign [capture_hold_worst] capture_after capture_where
+capture_mode 1
+set capture_left {}
+foreach entry [capture_misses 0] {
+  set pin [get_pins -quiet [lindex $entry 2]]
+  if {[llength $pin] > 0 && ![get_property [get_cells -of_objects $pin] is_macro]} {
+    lappend capture_left [lindex $entry 2]
+  }
+}
+capture_mode 0
+utl::info FLW 913 [format "ECO: after the change, capture hold %.1f ps at worst, at %s; %d top registers miss." \
+  $capture_after $capture_where [llength $capture_left]]
+if {[llength $capture_left] > 0} {
+  utl::error FLW 916 "ECO: top registers still miss capture hold after the change: [lrange $capture_left 0 4]"
 }
 if {$slack_after < $slack_before - 1.0 && $slack_after < 0} {
   report_checks -path_delay max -digits 1
