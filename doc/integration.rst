@@ -31,8 +31,8 @@ Pin map
 -------
 
 Positions are the pin centres along the edge, in um from the south-west
-corner of the die, taken from the DEF of the routed top of the release run
-(record fxrx/17, ``make pin-map``).
+corner of the die, taken from the DEF of the routed top of release 1.1
+(record fxrx/18, ``make pin-map`` in its release checkout).
 West and east pins are on M4, north and south pins on M5.
 
 =====  ===========================================  =====================
@@ -43,10 +43,10 @@ north  ``clk_ring``, ``rst_ring_n``, ``clk_scan``,  x 202.6 to 210.3
        ``rst_core_n``, ``clk_core`` (208.7),
        ``rst_oam_n``
 north  ``ring_out[15:0]``                           x 211.8 to 234.8
-west   ``ing0_*`` (403 pins)                        y 232.3 to 282.1
-west   ``ing1_*``                                   y 159.9 to 209.8
-west   ``ing2_*``                                   y 87.6 to 137.4
-west   ``ing3_*``                                   y 15.2 to 65.1
+west   ``ing0_*`` (403 pins)                        y 233.5 to 284.2
+west   ``ing1_*``                                   y 161.1 to 211.8
+west   ``ing2_*``                                   y 88.8 to 139.5
+west   ``ing3_*``                                   y 16.4 to 67.1
 east   ``egr0*`` to ``egr3*`` (102 pins each)       y 230.7 to 289.3
 east   ``egr4*`` to ``egr7*``                       y 158.4 to 217.0
 east   ``egr8*`` to ``egr11*``                      y 86.0 to 144.6
@@ -58,8 +58,10 @@ south  ``oam_instance[3:0]``, ``oam_valid``,        x 238.4 to 245.1
        ``clk_oam``, ``oam_ready``
 =====  ===========================================  =====================
 
-Within an ingress group the flags ``fec_lock`` and ``fec_err`` lie at the
-south end, then ``data[0]`` to ``data[399]`` northwards, then ``valid``.
+Within an ingress group ``valid``, ``fec_err`` and ``fec_lock`` lie at the
+south end, in that order from the south, then ``data[0]`` to ``data[399]``
+northwards. In release 1.0 ``valid`` lay at the north end and each group
+1.2 um further south.
 Within an egress group the streams run from north to south in falling order
 (``egr0*`` northmost), each with ``data[0]`` northmost and ``sof`` and
 ``valid`` south of its data.
@@ -85,16 +87,16 @@ clk_oam   out    clk_div4 of the block             the OAM processor must run on
   ports are synchronous to it, with no crossing at the edge.
 * The port budgets count from the mean arrival of the clock at the port
   registers of the block, which lies this far after the clock pin on the
-  layout of the release run (record fxrx/17):
+  layout of release 1.1 (record fxrx/18):
 
   ==========  ========  ========  ========
   clock       SS ns     TT ns     FF ns
   ==========  ========  ========  ========
-  clk_core    0.491     0.368     0.301
-  clk_div2    0.490     0.357     0.285
-  clk_div4    0.486     0.360     0.292
-  clk_ring    0.215     0.164     0.136
-  clk_scan    0.482     0.362     0.296
+  clk_core    0.471     0.352     0.288
+  clk_div2    0.502     0.365     0.289
+  clk_div4    0.472     0.343     0.274
+  clk_ring    0.177     0.136     0.115
+  clk_scan    0.455     0.340     0.277
   ==========  ========  ========  ========
 
   The chip clock tree must therefore reach ``clk_core`` at the block that
@@ -175,44 +177,49 @@ Power and IR drop
 -----------------
 
 On the sustained workload of the testbench (test ``workload``, every ingress
-beat valid, 1,599.04 payload bits per cycle), the top run (record fxrx/17)
-gives 227.4 mW at TT:
+beat valid, 1,599.04 payload bits per cycle), the top run of release 1.1
+(record fxrx/18) gives 179.1 mW at TT:
 
-========================================  ==========
-part                                      mW
-========================================  ==========
-cells of the top                          43.1
-sixteen SRAMs (3.29 mW each, estimate)    52.6
-four partitions, as the top counts them   131.7
-total, of which leakage 2.3               227.4
-========================================  ==========
+==========================================  ==========
+part                                        mW
+==========================================  ==========
+cells of the top                            44.4
+sixteen SRAMs (3.29 mW each, Liberty)       52.6
+four partitions (20.53 mW each, own run)    82.1
+total                                       179.1
+==========================================  ==========
 
-The partition run (record fxrx_intf/11) gives 20.93 mW for one copy on the
-same workload, and the four come to 83.7 mW there. Because we have not
-traced how the top run arrives at its figure for the partitions, the chip
-should budget the larger total. At 0.7 V that is 0.32 A in each rail.
+The top run counts each partition at the power of the partition's own run
+(record fxrx_intf/12) and each SRAM at its Liberty power on the workload,
+which is above the 3 mW per SRAM that the IR-drop target takes. Leakage of
+the top's cells and SRAMs is 2.4 mW of the total. The release 1.0 table put
+131.7 mW on the partitions: that figure held the four partitions' 83.7 mW and
+48 mW that the locked limits then added to the SRAMs (3 mW each on top of
+their Liberty power), which the current limits no longer add. At 0.7 V the
+block draws 0.26 A in each rail.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add. A partition gets 1.5% and the grid of the top 1.5%. The
-partition run gives 0.40% in each rail. The IR check of the top's sign-off is
-open, because it feeds the current of each partition into one node (see Open
-items). The top's figures therefore come from ``make ir-fxrx`` (record
-checks/14), which draws each partition's current through the pin shapes of its
-abstract. On the release layout (record checks/19) it gives:
+partition run gives 0.32% (``VDD``) and 0.37% (``VSS``). The top's run gives
+1.07% on both rails (1.0656% and 1.0706%), at the partitions' pins. It feeds
+each partition's current in at one point on each of its M6 pin straps, the
+point nearest the outline's centre, so the top's grid over the partitions
+has M7 straps every 5.4 um a rail and M8 every 10.8 um (record checks/23).
+``make ir-fxrx`` spreads each partition's current over all of its pin vias
+instead, and adds the partition's own drop (record checks/25):
 
 =====  =========  ==============  ======================
 rail   top cells  partition pins  with the partition
 =====  =========  ==============  ======================
-VDD    1.055%     1.152%          1.554%
-VSS    0.862%     0.908%          1.309%
+VDD    0.994%     0.213%          0.585%
+VSS    0.942%     0.196%          0.568%
 =====  =========  ==============  ======================
 
-The top figures take 3 mW for each SRAM. Both levels take ideal supplies at
-their pins, which are the 19 M9 straps of each rail at the top and the 11 M6
-shapes of each rail at a partition.
+Both levels take ideal supplies at their pins, which are the 19 M9 straps of
+each rail at the top and the 11 M6 shapes of each rail at a partition.
 
 The chip grid must therefore feed every M9 strap of both rails along its
-whole length and carry 0.32 A in each rail. Its drop up to the straps is
+whole length and carry 0.26 A in each rail. Its drop up to the straps is
 outside the 3% of the block.
 
 Scan
@@ -231,15 +238,18 @@ The tester must meet these rules while it shifts:
 * ``clk_core`` is held low and the functional inputs steady, and the
   functional outputs and ``clk_oam`` are masked.
 * ``clk_scan`` runs at 10 ns, rising at 0 and falling at 5 ns.
-* ``scan_in`` changes only between 0.48 and 3.30 ns after the ``clk_scan``
-  edge at the pin, and ``scan_out`` is strobed between 7.18 ns and the next
-  edge. These windows take the clock arrivals of the layout of the release
-  run (record fxrx/17).
+* ``scan_in`` changes only between 0.45 and 3.28 ns after the ``clk_scan``
+  edge at the pin, and ``scan_out`` is strobed between 7.15 ns and the next
+  edge. These windows take the clock arrivals of the layout of release 1.1
+  (record fxrx/18).
 
 Capture cycles (``scan_en`` low under ``scan_mode``) run on ``clk_scan``
 too. The sign-off times no capture mode; ``make capture-hold`` times one with
-``constraints/fxrx.capture.sdc`` and finds hold misses on the ring's request
-handshake, listed under Open items with the registers to mask.
+``constraints/fxrx.capture.sdc``, flat at SS and FF. The top's flow balances
+clk_scan at the ring mux's scan input and mends capture hold at the top's
+registers in its ECO stage (record checks/24). One path inside a partition
+still misses by 0.15 ps at FF, and its register is listed under Open items
+for masking.
 
 Timing exceptions
 -----------------
@@ -460,31 +470,28 @@ The SRAM abstract and Liberty come from the kit.
 Open items
 ----------
 
-* Neither level is signed off. The top's release run (record fxrx/17)
-  passes 27 checks and leaves two open on faults of the command. Its IR
-  check feeds the current of each partition into one node of an M6 strap and
-  reports 2.67% (``VDD``) and 2.76% (``VSS``), and its ``levels`` check reads
-  the partition's open verdict. The partition's run (record fxrx_intf/11) is
-  open on its rtl check, which pairs one correlator register
-  (``u_corr.hit[5]``) wrongly, while the routed netlist is proved equal to
-  the RTL. Both faults were seen again in the release run and in its
-  rebuild on a replaced machine (record release/01).
-* The flat hierarchy's margins are thin in three places (record checks/19).
-  The worst hold at FF is +2.5 ps, the scan input of a crossbar egress
-  register, and the worst ingress setup is +7.6 ps at SS, which is all the
-  room beyond the decoders' 400 ps input budget. The clk_core insertion delay
-  is 588.3 ps at SS, 6.7 ps under 595 ps.
+* Both levels are signed off in release 1.1 (records fxrx_intf/12 and
+  fxrx/18). The two open items of release 1.0, the top's IR check and the
+  partition's rtl check, pass: the grid over the partitions was strengthened
+  where the IR check's current file put the drop (record checks/23), and
+  ``part_count`` is declared so that both tools name its registers alike.
+* The flat hierarchy's margins (record checks/25): the worst hold at FF is
+  +2.8 ps, inside a partition (clk_div2, as in the partition's own run), the
+  worst ingress setup +20.2 ps at SS, and the clk_core insertion delay 545.8
+  ps at SS, 49.2 ps under 595 ps.
+* The partitions' word registers follow the SRAMs by 27.7 to 31.4 ps at SS,
+  under the 40 to 55 ps that the arrival order plans (record checks/25). The
+  crossings, skew and flat hold that the order serves are met.
 * Capture cycles under ``scan_mode`` run on ``clk_scan`` and are no mode of
-  the sign-off. ``make capture-hold`` times them flat on the release layout
-  (record checks/22): 42 registers of the ring's request handshake from
-  ``clk_ring`` to ``clk_core`` miss hold by up to 215.1 ps at SS and
-  148.4 ps at FF, because clk_scan reaches the short ring tree about 300 ps
-  before the ``clk_core`` leaves, and ``ring_out`` misses at the capture
-  strobe as in shift. Nothing else misses. A test program for this layout
-  masks the captured values of ``reg_address``, ``reg_write_data``,
-  ``reg_write`` and the first stage of ``u_request_sync`` in ``u_ring``, and
-  ``ring_out``.
-* The top run counts 131.7 mW for the four partitions, against 83.7 mW from
-  the partition run.
+  the sign-off. ``make capture-hold`` times them flat (record checks/24).
+  On the release 1.1 layout every register of the top holds, ``ring_out``
+  included; the ring's request handshake, which missed by up to 215.1 ps on
+  release 1.0, is balanced at the clock and mended in the ECO stage. One
+  path inside ``u_intf2`` misses by 0.15 ps at FF, ``u_ohx.taken_toggle``
+  (clk_div4) to ``u_ohx.taken_seen`` (clk_core), because under
+  ``scan_mode`` both clock muxes bypass the divider's register and the
+  matched delay, which agree at SS and differ by a few picoseconds at FF. A
+  test program for this layout masks the captured value of
+  ``u_intf2/u_ohx.taken_seen``.
 * Every SRAM figure rests on the typical-only view of the kit with a 10%
   derate, and the SRAMs have no layout for DRC or LVS.

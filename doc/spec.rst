@@ -589,11 +589,12 @@ strips between SRAM rows.
 Insertion delay at SS is at most 595 ps on clk_core and 714 ps on the divided
 clocks, from the clock port to the register pins inside the partitions. We
 plan 120 ps in the generator, 200 ps in the top's tree to a partition pin and
-200 ps inside the partition. The release layout reaches 588.3 ps on clk_core
-(6.7 ps of margin, at a beat register of ``u_intf1``) and 570.8 ps on the
-divided clocks at SS, and the clk_core tree spans 82.5 ps at SS and 69.7 ps
-at FF (run checks/19). The beats there follow the words by 21.1 to 23.3 ps
-and the words follow the SRAMs by 44.6 to 46.3 ps.
+200 ps inside the partition. The release 1.1 layout reaches 545.8 ps on
+clk_core and 539.1 ps on the divided clocks at SS, and the clk_core tree
+spans 69.5 ps at SS and 51.0 ps at FF (run checks/25). The beats there
+follow the words by 24.2 to 27.6 ps, but the words follow the SRAMs by only
+27.7 to 31.4 ps, under the planned 40 to 55 ps; release 1.0 had 44.6 to
+46.3 ps (run checks/19).
 
 Clock tree of the top
 ~~~~~~~~~~~~~~~~~~~~~
@@ -706,13 +707,14 @@ The static IR-drop limit is 3% per rail, taking 3 mW for each SRAM. The drops
 of the two levels add, so each level gets 1.5% of a rail. The partition's
 share is checked by the partition's sign-off run.
 
-The sign-off command's IR check of the top feeds each partition's whole
-current into one node, which is listed among the open items as a fault of
-the command. The top's share is therefore checked by ``make ir-fxrx``. It
-solves the top's grid with the workload's cell power, 3 mW for each SRAM and
-each partition's current drawn through its 11 M6 pin shapes a rail, fed
-along the top's M9 supply pins. It holds the top's drop to 1.5% and the sum
-with the partition's drop to 3%.
+The sign-off command's IR check of the top holds the top's share. It feeds
+each partition's current in at one point on each of the partition's M6 pin
+straps, so the top's grid crosses each partition with M7 straps every 5.4 um
+a rail. ``make ir-fxrx`` checks the same share with each partition's current
+spread over all of its pin vias: it solves the top's grid with the
+workload's cell power, 3 mW for each SRAM and each partition's current drawn
+through its 11 M6 pin shapes a rail, fed along the top's M9 supply pins, and
+holds the top's drop to 1.5% and the sum with the partition's drop to 3%.
 
 Modes
 -----
@@ -762,17 +764,17 @@ path after 0.3 ns of setup uncertainty, and the layout uses less than 1 ns of
 it.
 
 The budgets count from the mean clk_scan arrival at the registers of the top,
-0.296 ns at FF and 0.482 ns at SS on the release layout (run fxrx/17). The
+0.277 ns at FF and 0.455 ns at SS on the release 1.1 layout (run fxrx/18). The
 tester therefore sees these windows at the pins, counted from the clk_scan
 edge at the pin:
 
 ============  ===========================  ================================
 port          window                       bound
 ============  ===========================  ================================
-``scan_in``   may change from 0.48 to      minimum 0 at SS, maximum 3.0 ns
-              3.30 ns                      at FF
-``scan_out``  stable from 7.18 ns to       maximum 3.0 ns and 0.3 ns
-              0.31 ns after the next edge  uncertainty at SS, minimum 0 and
+``scan_in``   may change from 0.45 to      minimum 0 at SS, maximum 3.0 ns
+              3.28 ns                      at FF
+``scan_out``  stable from 7.15 ns to       maximum 3.0 ns and 0.3 ns
+              0.29 ns after the next edge  uncertainty at SS, minimum 0 and
                                            10 ps uncertainty at FF
 ============  ===========================  ================================
 
@@ -784,12 +786,13 @@ functional outputs and ``clk_oam``. Nothing samples them, and they take the
 figures of the scan ports so that each port keeps a check. The outputs may
 change 0.3 ns before the mean arrival. That allowance was sized on the first
 routed layout (run fxrx/09), where clk_scan reached the OAM and ring trees up
-to 300 ps before the clk_core registers. On the release layout only
-``ring_out`` needs it. The ring node's registers take clk_scan up to 202 ps
-before the mean arrival (run fxrx/17), and without the allowance
-``ring_out`` would miss hold by 51.7 ps at SS and 43.1 ps at FF, while all
-other outputs hold by 54 ps or more (``make shift-output-hold``, run
-checks/19).
+to 300 ps before the clk_core registers. On the release 1.0 layout only
+``ring_out`` needed it, by 51.7 ps at SS. On the release 1.1 layout the ring
+registers take clk_scan at the mean arrival, since the top's tree delays the
+ring mux's scan input, and no output needs the allowance: without it
+``ring_out`` holds by 147.6 ps at SS and 42.9 ps at FF, and every other
+output by 69.9 ps or more (``make shift-output-hold`` in the release
+checkout of e8d5f84). The constraint keeps the allowance.
 
 Scan ports in functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -62,3 +62,9 @@ release/01-release-bars,fxrx_intf,release bars,"34d370c release layouts, files o
 release/01-release-bars,fxrx,release bars,"34d370c rebuilt layouts, files of eca1f19",0.0,0.0,2.5,,0,7667.6,58476,"SIGNOFF FAIL under --release: 28 passed, ir (tool:) and levels (partition's tool: row) failed; record 20/20"
 release/01-rebuild,both,sign-off whole,34d370c clean checkout on a replaced machine,0.0,0.0,2.5,,0,,,"make signoff 1 h 33 min: fxrx_intf OPEN (rtl tool:), fxrx OPEN (ir tool:, levels); recorded figures equal the release run's; own checks all pass with checks/19's figures"
 checks/21-ci-time,both,ci,faf1061,,,,,,,,second idle run with the locked limits beside the clone: 14 passed in 21 min 51 s; aim 20 min met in one of two idle runs
+fxrx_intf/12-signoff-whole,fxrx_intf,sign-off whole,e8d5f84 clean checkout,36.0,0.0,2.8,,0,4303.1,22722,"SIGNOFF PASS, 26 passed; rtl passes with part_count named alike by both tools; lock N/A (no locked limits beside the checkout)"
+fxrx/18-signoff-whole,fxrx,sign-off whole,e8d5f84 clean checkout,0.0,0.0,9.0,,0,7878.1,58666,"SIGNOFF PASS, 29 passed; ir 1.0656% VDD / 1.0706% VSS with the denser grid over the partitions; run again alone after memory ran out beside CI"
+checks/23-ir-profile,fxrx,own check,"34d370c release layout; e8d5f84 release layout",,,,,,,,"drop profile of the IR check's worst nodes: release 1.0 46% M6 strap and 49% M7 strap (VDD); release 1.1 1.07% on both rails"
+checks/24-capture-hold,fxrx,own check,"trial layouts of 8dce8d6 and e8d5f84",,,-0.15,,,,,"ring scan clock balance: SS met, FF 39 ring registers down to -34.2 ps; with the capture ECO only u_intf2/u_ohx.taken_seen misses, -0.15 ps FF"
+checks/25-routed-checks,both,own checks,e8d5f84 clean checkout,,,2.8,,,,,"all pass except capture hold (-0.15 ps FF, one partition register); insertion 545.8 ps, skew 69.5/51.0 ps, flat hold +2.8 ps FF, ingress setup +20.2 ps SS; arrival order words 27.7-31.4 ps after SRAMs (plan 40-55)"
+checks/26-ci-time,both,ci,e8d5f84,,,,,,,,"14 passed in 20 min 9 s; sign-off run beside it for its first two minutes"

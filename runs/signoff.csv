@@ -4,34 +4,34 @@ fxrx,bench_latency_spread_cycles,0
 fxrx,bench_payload_bits_per_cycle,1599.04
 fxrx,bench_traffic_end_ns,30000.2
 fxrx,bench_traffic_start_ns,18179.2
-fxrx,cell_area_um2,7667.56
+fxrx,cell_area_um2,7878.08
 fxrx,core_area_um2,121989
 fxrx,die_area_um2,125063
 fxrx,excepted_endpoints,8578
 fxrx,exceptions,14
-fxrx,hold_slack_ns,0.002506
+fxrx,hold_slack_ns,0.007474
 fxrx,max_delays_ns,5.8889
 fxrx,period_ns,0.8889
-fxrx,power_mw,227.375
+fxrx,power_mw,179.126
 fxrx,setup_slack_ns,0
 fxrx,synth_cells,19899
 fxrx,timed_endpoints,33901
-fxrx,wire_length_um,1.6302e+06
+fxrx,wire_length_um,1.63975e+06
 fxrx_intf,bench_latency_cycles,9
 fxrx_intf,bench_latency_spread_cycles,0
 fxrx_intf,bench_payload_bits_per_cycle,1599.04
 fxrx_intf,bench_traffic_end_ns,30000.2
 fxrx_intf,bench_traffic_start_ns,18179.2
-fxrx_intf,cell_area_um2,4342.55
+fxrx_intf,cell_area_um2,4303.11
 fxrx_intf,core_area_um2,7321.55
 fxrx_intf,die_area_um2,7719.53
 fxrx_intf,excepted_endpoints,402
 fxrx_intf,exceptions,5
-fxrx_intf,hold_slack_ns,0.008348
+fxrx_intf,hold_slack_ns,0.002794
 fxrx_intf,multicycles,1
 fxrx_intf,period_ns,0.8889
-fxrx_intf,power_mw,20.9291
-fxrx_intf,setup_slack_ns,0.037743
+fxrx_intf,power_mw,20.5295
+fxrx_intf,setup_slack_ns,0.035985
 fxrx_intf,synth_cells,22722
 fxrx_intf,timed_endpoints,21960
-fxrx_intf,wire_length_um,205847
+fxrx_intf,wire_length_um,201961
