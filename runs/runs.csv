@@ -68,3 +68,4 @@ checks/23-ir-profile,fxrx,own check,"34d370c release layout; e8d5f84 release lay
 checks/24-capture-hold,fxrx,own check,"trial layouts of 8dce8d6 and e8d5f84",,,-0.15,,,,,"ring scan clock balance: SS met, FF 39 ring registers down to -34.2 ps; with the capture ECO only u_intf2/u_ohx.taken_seen misses, -0.15 ps FF"
 checks/25-routed-checks,both,own checks,e8d5f84 clean checkout,,,2.8,,,,,"all pass except capture hold (-0.15 ps FF, one partition register); insertion 545.8 ps, skew 69.5/51.0 ps, flat hold +2.8 ps FF, ingress setup +20.2 ps SS; arrival order words 27.7-31.4 ps after SRAMs (plan 40-55)"
 checks/26-ci-time,both,ci,e8d5f84,,,,,,,,"14 passed in 20 min 9 s; sign-off run beside it for its first two minutes"
+checks/27-handoff-views,both,hand-off,e8d5f84 clean checkout,,,,,,,,"make handoff: views of both levels at SS, TT and FF; forwarded clk_oam slacks all positive"
