@@ -7,12 +7,16 @@ copies of one hardened partition, ``fxrx_intf``, and sixteen
 host side of the DSP, with the FEC decoders abutting its west edge and the
 deframers across a channel on its east edge.
 
-Figures below come from the release run of commit 34d370c (tag ``v1.0``) unless
-a line names another record. That run holds the whole sign-off runs of records
-fxrx/17 (top) and fxrx_intf/11 (partition), whose values stand in
-``runs/signoff.csv``, and the project's checks of the released layouts (record
-checks/19). Figures that rest on the typical-only SRAM view are estimates. The
-block is not signed off, and the open items are listed at the end.
+Figures below come from the release run of release 1.1, commit e8d5f84 (tag
+``v1.1``): the whole sign-off runs of records fxrx/18 (top) and fxrx_intf/12
+(partition), whose values stand in ``runs/signoff.csv``, and the project's
+checks of the released layouts (records checks/25 and checks/27). A line that
+names a record of release 1.0 (fxrx/17, fxrx_intf/11, checks/19, checks/20)
+gives that layout's figure; its layouts differ from release 1.1's in the
+partition's register names, the top's grid over the partitions, the ring's
+scan clock delay and the ECO stage's capture cells. Figures that rest on the
+typical-only SRAM view are estimates. Both levels are signed off; the open
+items are listed at the end.
 
 Block
 -----
