@@ -107,9 +107,9 @@ clk_oam   out    clk_div4 of the block             the OAM processor must run on
   much earlier than it reaches the decoder and deframer registers that the
   ports exchange data with.
 * ``clk_oam`` is clk_div4 forwarded through a clock gate to the south edge. It
-  leaves the pin 0.63 to 0.65 ns after the ``clk_core`` edge at SS and 0.37 to
-  0.40 ns at FF (the top's hand-off models of the release layout, record
-  checks/20). Because the OAM budgets count from this pin, the clock
+  leaves the pin 0.69 to 0.72 ns after the ``clk_core`` edge at SS and 0.40 to
+  0.42 ns at FF (the top's hand-off models of the release 1.1 layout, record
+  checks/27; 0.63 to 0.65 and 0.37 to 0.40 ns in release 1.0). Because the OAM budgets count from this pin, the clock
   insertion inside the processor comes out of its 1.4 ns.
 * ``clk_oam`` is low while ``rst_core_n`` and ``rst_oam_n`` are both asserted
   and for eight ``clk_core`` cycles after the dividers restart. A reset of one
