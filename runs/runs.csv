@@ -69,3 +69,5 @@ checks/24-capture-hold,fxrx,own check,"trial layouts of 8dce8d6 and e8d5f84",,,-
 checks/25-routed-checks,both,own checks,e8d5f84 clean checkout,,,2.8,,,,,"all pass except capture hold (-0.15 ps FF, one partition register); insertion 545.8 ps, skew 69.5/51.0 ps, flat hold +2.8 ps FF, ingress setup +20.2 ps SS; arrival order words 27.7-31.4 ps after SRAMs (plan 40-55)"
 checks/26-ci-time,both,ci,e8d5f84,,,,,,,,"14 passed in 20 min 9 s; sign-off run beside it for its first two minutes"
 checks/27-handoff-views,both,hand-off,e8d5f84 clean checkout,,,,,,,,"make handoff: views of both levels at SS, TT and FF; forwarded clk_oam slacks all positive"
+release/02-release-bars,fxrx,release bars,e8d5f84 clean checkout,0.0,0.0,9.0,,0,7878.1,58666,"SIGNOFF PASS under --release: 30 passed, record 20/20"
+release/02-release-bars,fxrx_intf,release bars,e8d5f84 clean checkout,36.0,0.0,2.8,,0,4303.1,22722,"SIGNOFF PASS under --release: 28 passed, record 20/20"
