@@ -313,10 +313,41 @@ dict for {pin time} [dict get [::clock_arrival::sinks clk_core] slow] {
     lappend core_pins $pin
   }
 }
+# SCAN CLOCK AT THE DIVIDED CLOCKS
+# In func the divided muxes take their edge from the dividers, which the
+# port's clock reaches through a buffer and a register, and the clk_core mux
+# takes it from the matched delay, about 84 ps earlier at SS and 38 ps
+# earlier at FF on the release layout of e8d5f84; the tree below the muxes
+# makes up that lead. Under scan_mode all of them take clk_scan from one net,
+# so without the lead the divided clocks reached the partitions' pins 78 ps
+# (SS) and 53 ps (FF) ahead of clk_core, where in func they come together,
+# and a clk_div4 to clk_core path inside u_intf2 missed capture hold by
+# 0.15 ps at FF (record checks/24). Delay buffers in front of each divided
+# mux's scan input give it the same lead over the clk_core mux's scan input
+# as its functional input has at SS, so that every sink below the muxes sees
+# clk_scan with the functional steps. The buffers scale with the corner as
+# the divider's buffer and register do, and lie on the scan branch alone.
+set core_function [pin_arrival u_clkgen.u_mux_core.u_cell/A1 clk_core]
+set divided_lead {}
+foreach mux {div2 div4} {
+  dict set divided_lead $mux [expr {[pin_arrival u_clkgen.u_mux_${mux}.u_cell/A1 clk_core] - $core_function}]
+}
+
 create_clock -name scan_probe -period 10000 [get_ports clk_scan]
 set_propagated_clock [get_clocks scan_probe]
 set_case_analysis 1 [get_ports scan_mode]
 estimate_parasitics -placement
+set core_input [pin_arrival u_clkgen.u_mux_core.u_cell/B1 scan_probe]
+foreach mux {div2 div4} {
+  set input u_clkgen.u_mux_${mux}.u_cell/B1
+  set before [pin_arrival $input scan_probe]
+  lassign [delay_to $input scan_probe [expr {$core_input + [dict get $divided_lead $mux]}] $tolerance \
+    $delay_cells "" 12] added arrival
+  utl::info FLW 998 [format "%s: functional input %.1f ps after the clk_core mux's; clk_scan at its scan\
+    input %.1f ps, %d delay buffers bring it to %.1f ps, %.1f ps after the clk_core mux's." \
+    $mux [dict get $divided_lead $mux] $before $added $arrival \
+    [expr {$arrival - [pin_arrival u_clkgen.u_mux_core.u_cell/B1 scan_probe]}]]
+}
 set ring_scan [mean_arrival $ring_pins scan_probe]
 set core_scan [mean_arrival $core_pins scan_probe]
 set ring_input [get_full_name [get_pins -of_objects [get_cells u_clkgen.u_mux_ring.u_cell] -filter "name == B1"]]
