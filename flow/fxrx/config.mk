@@ -83,18 +83,21 @@ export FXRX_WORD_STEP         = 45
 export FXRX_BEAT_STEP         = 28
 export FXRX_STEP_TOLERANCE    = 3
 export FXRX_LEAF_WINDOW       = 6
+# Under scan_mode the divided muxes' scan inputs trail the clk_core mux's by
+# the dividers' functional lead at FF less this margin (cts_post.tcl): the
+# partitions' clk_core to clk_div2 paths hold by a few ps at FF in func, their
+# clk_div4 to clk_core paths by about 37.
+export FXRX_SCAN_DIVIDED_EARLY = 10
 # On global-route parasitics both steps are set again (global_route_post.tcl),
 # aimed so that they land in their windows once extracted. Under the grid of
 # release 1.0, extraction put the SRAMs 63 to 70 ps earlier than the
 # global-route estimate, the partitions' word registers 22 ps earlier and
 # their beat registers 34 ps earlier, and the word step was aimed at 12 ps.
 # Under the denser M7 and M8 of release 1.1 it put the SRAMs 36 ps earlier
-# and the words 24 ps earlier, so the word step grew by 12.5 ps alone: from
-# an aim of 12 ps the tuning took every buffer out of the clk_div2 chains,
-# the words came 27.7 to 31.4 ps after the SRAMs once extracted, and the
-# flavour swaps after routing had no buffer left to slow. The word step is
-# now aimed 12.5 ps under the routed aim of 45 ps, so that each chain keeps
-# its buffers for those swaps. After detailed routing, each step is set on extracted
+# and the words 24 ps earlier, so the word step grew by 12.5 ps alone (7.1 ps
+# in a trial of 9f99b03), and the word step is aimed at 32 ps, 13 ps under
+# the routed aim. The divided clocks' chains keep their last buffer there
+# (global_route_post.tcl). After detailed routing, each step is set on extracted
 # wires by threshold flavour swaps of the delay buffers (route_post.tcl), to
 # an aim in the lower part of its window, since the partitions' clk_core
 # registers are the last clk_core sinks of all and set the insertion delay.

@@ -323,30 +323,97 @@ dict for {pin time} [dict get [::clock_arrival::sinks clk_core] slow] {
 # (SS) and 53 ps (FF) ahead of clk_core, where in func they come together,
 # and a clk_div4 to clk_core path inside u_intf2 missed capture hold by
 # 0.15 ps at FF (record checks/24). Delay buffers in front of each divided
-# mux's scan input give it the same lead over the clk_core mux's scan input
-# as its functional input has at SS, so that every sink below the muxes sees
-# clk_scan with the functional steps. The buffers scale with the corner as
-# the divider's buffer and register do, and lie on the scan branch alone.
-set core_function [pin_arrival u_clkgen.u_mux_core.u_cell/A1 clk_core]
+# mux's scan input now give it nearly the same lead over the clk_core mux's
+# scan input at FF, where hold binds, so that the sinks below the muxes see
+# clk_scan with nearly the functional steps. The buffers lie on the scan
+# branch alone.
+# The chain is aimed FXRX_SCAN_DIVIDED_EARLY ps short of the functional lead.
+# Inside the partitions the clk_div2 word registers take clk_core data with
+# a few ps of hold at FF in func (first_data to wrd_data), while the
+# clk_div4 to clk_core paths kept about 37 ps (the release layout missed by
+# 0.15 ps with the divided clocks 37.6 ps early). A trial chain matched at
+# SS came 9.8 ps late at FF, and 722 word registers missed capture hold by up
+# to 5.6 ps.
+proc scan_arrival {pin corner} {
+  return [::arrivals::at_pin [get_pins $pin] $corner scan_probe]
+}
+
+# Swaps the chain's cells one flavour at a time, faster where the pin is
+# late and slower where it is early, until its arrival at CORNER is within
+# TOLERANCE of TARGET; where the aim lies between two settings the nearer
+# stands.
+proc tune_chain {pin corner target tolerance cells insts} {
+  set arrival [scan_arrival $pin $corner]
+  set last ""
+  for {set step 0} {$step < [llength $insts] * [llength $cells]} {incr step} {
+    if {abs($arrival - $target) <= $tolerance} {
+      break
+    }
+    set faster [expr {$arrival > $target}]
+    if {$last ne "" && [lindex $last 0] != $faster} {
+      lassign $last - inst master previous
+      if {abs($previous - $target) < abs($arrival - $target)} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set arrival [scan_arrival $pin $corner]
+      }
+      break
+    }
+    set done 0
+    foreach inst $insts {
+      set master [[$inst getMaster] getName]
+      set index [lsearch -exact $cells $master]
+      set next [expr {$faster ? $index + 1 : $index - 1}]
+      if {$index >= 0 && $next >= 0 && $next < [llength $cells]} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $cells $next]]
+        estimate_parasitics -placement
+        set last [list $faster $inst $master $arrival]
+        set arrival [scan_arrival $pin $corner]
+        set done 1
+        break
+      }
+    }
+    if {!$done} {
+      break
+    }
+  }
+  return $arrival
+}
+
+set early $::env(FXRX_SCAN_DIVIDED_EARLY)
 set divided_lead {}
-foreach mux {div2 div4} {
-  dict set divided_lead $mux [expr {[pin_arrival u_clkgen.u_mux_${mux}.u_cell/A1 clk_core] - $core_function}]
+foreach corner {slow fast} {
+  set core_function [::arrivals::at_pin [get_pins u_clkgen.u_mux_core.u_cell/A1] $corner clk_core]
+  foreach mux {div2 div4} {
+    dict set divided_lead $mux $corner [expr {[::arrivals::at_pin \
+      [get_pins u_clkgen.u_mux_${mux}.u_cell/A1] $corner clk_core] - $core_function}]
+  }
 }
 
 create_clock -name scan_probe -period 10000 [get_ports clk_scan]
 set_propagated_clock [get_clocks scan_probe]
 set_case_analysis 1 [get_ports scan_mode]
 estimate_parasitics -placement
-set core_input [pin_arrival u_clkgen.u_mux_core.u_cell/B1 scan_probe]
 foreach mux {div2 div4} {
   set input u_clkgen.u_mux_${mux}.u_cell/B1
-  set before [pin_arrival $input scan_probe]
-  lassign [delay_to $input scan_probe [expr {$core_input + [dict get $divided_lead $mux]}] $tolerance \
-    $delay_cells "" 12] added arrival
-  utl::info FLW 998 [format "%s: functional input %.1f ps after the clk_core mux's; clk_scan at its scan\
-    input %.1f ps, %d delay buffers bring it to %.1f ps, %.1f ps after the clk_core mux's." \
-    $mux [dict get $divided_lead $mux] $before $added $arrival \
-    [expr {$arrival - [pin_arrival u_clkgen.u_mux_core.u_cell/B1 scan_probe]}]]
+  set core_input u_clkgen.u_mux_core.u_cell/B1
+  set target [expr {[scan_arrival $core_input fast] + [dict get $divided_lead $mux fast] - $early}]
+  set insts {}
+  set name [string map {/ _ . _} $input]
+  while {[scan_arrival $input fast] < $target - $tolerance && [llength $insts] < 12} {
+    set buffer [insert_buffer -load_pins [list $input] -buffer_cell [lindex $delay_cells 0] \
+      -buffer_name ${name}_delay -net_name ${name}_delay]
+    set inst [$block findInst [get_full_name $buffer]]
+    lappend insts $inst
+    lappend ::delay_buffers $inst
+    estimate_parasitics -placement
+  }
+  tune_chain $input fast $target $tolerance $delay_cells $insts
+  foreach corner {slow fast} {
+    utl::info FLW 998 [format "%s at %s: functional input %.1f ps after the clk_core mux's, scan input\
+      %.1f ps after it with %d delay buffers." $mux $corner [dict get $divided_lead $mux $corner] \
+      [expr {[scan_arrival $input $corner] - [scan_arrival $core_input $corner]}] [llength $insts]]
+  }
 }
 set ring_scan [mean_arrival $ring_pins scan_probe]
 set core_scan [mean_arrival $core_pins scan_probe]
