@@ -86,7 +86,7 @@ export FXRX_LEAF_WINDOW       = 6
 # Under scan_mode the divided muxes' scan inputs trail the clk_core mux's by
 # the dividers' functional lead at FF less this margin (cts_post.tcl): the
 # partitions' clk_core to clk_div2 paths hold by a few ps at FF in func, their
-# clk_div4 to clk_core paths by about 37.
+# worst clk_div4 to clk_core path by about 37.
 export FXRX_SCAN_DIVIDED_EARLY = 10
 # On global-route parasitics both steps are set again (global_route_post.tcl),
 # aimed so that they land in their windows once extracted: extraction put the

@@ -319,8 +319,9 @@ dict for {pin time} [dict get [::clock_arrival::sinks clk_core] slow] {
 # takes it from the matched delay, about 84 ps earlier at SS and 38 ps
 # earlier at FF on the release layout of e8d5f84; the tree below the muxes
 # makes up that lead. Under scan_mode all of them take clk_scan from one net,
-# so without the lead the divided clocks reached the partitions' pins 78 ps
-# (SS) and 53 ps (FF) ahead of clk_core, where in func they come together,
+# so without the lead the divided clocks reached the partitions' pins 84 to
+# 90 ps (SS) and 46 to 53 ps (FF) ahead of clk_core, where in func they come
+# within 5 ps (SS) and 16 ps (FF) of it (records checks/24 and checks/28),
 # and a clk_div4 to clk_core path inside u_intf2 missed capture hold by
 # 0.15 ps at FF (record checks/24). Delay buffers in front of each divided
 # mux's scan input now give it nearly the same lead over the clk_core mux's
@@ -330,7 +331,7 @@ dict for {pin time} [dict get [::clock_arrival::sinks clk_core] slow] {
 # The chain is aimed FXRX_SCAN_DIVIDED_EARLY ps short of the functional lead.
 # Inside the partitions the clk_div2 word registers take clk_core data with
 # a few ps of hold at FF in func (first_data to wrd_data), while the
-# clk_div4 to clk_core paths kept about 37 ps (the release layout missed by
+# worst clk_div4 to clk_core path held by about 37 ps (the release layout missed by
 # 0.15 ps with the divided clocks 37.6 ps early). A trial chain matched at
 # SS came 9.8 ps late at FF, and 722 word registers missed capture hold by up
 # to 5.6 ps.
