@@ -5,7 +5,7 @@ The plan was reviewed before the RTL was written, by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 the partition boundary and the corners, the clock and power plans, and the
 block's hazards. A second review of the plan added cases S1 to S5. Cases P1 to
-P4 are findings of later work, which were reviewed in the same way. Each
+P5 are findings of later work, which were reviewed in the same way. Each
 finding below is fixed in the specification and covered by the bench run or
 flow run named in its row. Bench runs are named by their ``+test`` argument.
 
@@ -151,3 +151,17 @@ Findings
        100 ps and the generator's other port registers 400 ps, as in the
        layout. The partitions' assertions wait seven edges in reset.
      - sign-off gate-level simulation of the top, 24 of 24 (run fxrx/11)
+   * - P5
+     - In a capture cycle under ``scan_mode`` every clock mux takes clk_scan
+       from one net, so the divided clocks lose the dividers' lead over the
+       matched delay and reach the partitions 46 to 53 ps ahead of clk_core
+       at FF; release 1.1 missed capture hold by 0.15 ps inside ``u_intf2``,
+       and release 1.0 by up to 215.1 ps on the ring's handshake, whose tree
+       is short.
+     - medium (test only)
+     - The top's tree hook delays the ring mux's and the divided muxes'
+       scan inputs to the functional steps (the divided ones 10 ps short of
+       the lead at FF), and the ECO stage mends capture hold at the top's
+       registers.
+     - ``make capture-hold`` on the routed hierarchy (runs/checks/28,
+       runs/checks/29)

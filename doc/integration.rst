@@ -7,16 +7,20 @@ copies of one hardened partition, ``fxrx_intf``, and sixteen
 host side of the DSP, with the FEC decoders abutting its west edge and the
 deframers across a channel on its east edge.
 
-Figures below come from the release run of release 1.1, commit e8d5f84 (tag
-``v1.1``): the whole sign-off runs of records fxrx/18 (top) and fxrx_intf/12
+Figures below come from the release run of release 1.2, commit 8edf17f (tag
+``v1.2``): the whole sign-off runs of records fxrx/19 (top) and fxrx_intf/13
 (partition), whose values stand in ``runs/signoff.csv``, and the project's
-checks of the released layouts (records checks/25 and checks/27). A line that
-names a record of release 1.0 (fxrx/17, fxrx_intf/11, checks/19, checks/20)
-gives that layout's figure; its layouts differ from release 1.1's in the
-partition's register names, the top's grid over the partitions, the ring's
-scan clock delay and the ECO stage's capture cells. Figures that rest on the
-typical-only SRAM view are estimates. Both levels are signed off; the open
-items are listed at the end.
+checks of the released layouts (records checks/29 and checks/30). A line that
+names a record of release 1.1 (fxrx/18, fxrx_intf/12, checks/25, checks/27)
+or of release 1.0 (fxrx/17, fxrx_intf/11, checks/19, checks/20) gives that
+layout's figure. Release 1.2's partition is that of release 1.1, and its top
+differs from release 1.1's only in the delay cells on the scan inputs of
+the divided clock muxes and what legalization and repair made of them;
+release 1.1's layouts differ from release 1.0's in the partition's register
+names, the top's grid over the partitions, the ring's scan clock delay and
+the ECO stage's capture cells. Figures that rest on the typical-only SRAM
+view are estimates. Both levels are signed off; the open items are listed
+at the end.
 
 Block
 -----
@@ -35,8 +39,9 @@ Pin map
 -------
 
 Positions are the pin centres along the edge, in um from the south-west
-corner of the die, taken from the DEF of the routed top of release 1.1
-(record fxrx/18, ``make pin-map`` in its release checkout).
+corner of the die, taken from the DEF of the routed top of release 1.2
+(record fxrx/19, ``make pin-map`` in its release checkout, which gave the
+same map as release 1.1; record checks/30).
 West and east pins are on M4, north and south pins on M5.
 
 =====  ===========================================  =====================
@@ -91,26 +96,27 @@ clk_oam   out    clk_div4 of the block             the OAM processor must run on
   ports are synchronous to it, with no crossing at the edge.
 * The port budgets count from the mean arrival of the clock at the port
   registers of the block, which lies this far after the clock pin on the
-  layout of release 1.1 (record fxrx/18):
+  layout of release 1.2 (record fxrx/19):
 
   ==========  ========  ========  ========
   clock       SS ns     TT ns     FF ns
   ==========  ========  ========  ========
-  clk_core    0.471     0.352     0.288
-  clk_div2    0.502     0.365     0.289
-  clk_div4    0.472     0.343     0.274
-  clk_ring    0.177     0.136     0.115
-  clk_scan    0.455     0.340     0.277
+  clk_core    0.473     0.353     0.289
+  clk_div2    0.507     0.368     0.292
+  clk_div4    0.475     0.345     0.276
+  clk_ring    0.178     0.137     0.116
+  clk_scan    0.468     0.349     0.284
   ==========  ========  ========  ========
 
   The chip clock tree must therefore reach ``clk_core`` at the block that
   much earlier than it reaches the decoder and deframer registers that the
   ports exchange data with.
 * ``clk_oam`` is clk_div4 forwarded through a clock gate to the south edge. It
-  leaves the pin 0.69 to 0.72 ns after the ``clk_core`` edge at SS and 0.40 to
-  0.42 ns at FF (the top's hand-off models of the release 1.1 layout, record
-  checks/27; 0.63 to 0.65 and 0.37 to 0.40 ns in release 1.0). Because the OAM budgets count from this pin, the clock
-  insertion inside the processor comes out of its 1.4 ns.
+  leaves the pin 0.70 to 0.73 ns after the ``clk_core`` edge at SS and 0.40 to
+  0.42 ns at FF (the top's hand-off models of the release 1.2 layout, record
+  checks/30; 0.69 to 0.72 and 0.40 to 0.42 ns in release 1.1, 0.63 to 0.65
+  and 0.37 to 0.40 ns in release 1.0). Because the OAM budgets count from
+  this pin, the clock insertion inside the processor comes out of its 1.4 ns.
 * ``clk_oam`` is low while ``rst_core_n`` and ``rst_oam_n`` are both asserted
   and for eight ``clk_core`` cycles after the dividers restart. A reset of one
   domain alone leaves it running.
@@ -181,20 +187,20 @@ Power and IR drop
 -----------------
 
 On the sustained workload of the testbench (test ``workload``, every ingress
-beat valid, 1,599.04 payload bits per cycle), the top run of release 1.1
-(record fxrx/18) gives 179.1 mW at TT:
+beat valid, 1,599.04 payload bits per cycle), the top run of release 1.2
+(record fxrx/19) gives 179.2 mW at TT:
 
 ==========================================  ==========
 part                                        mW
 ==========================================  ==========
-cells of the top                            44.4
+cells of the top                            44.5
 sixteen SRAMs (3.29 mW each, Liberty)       52.6
 four partitions (20.53 mW each, own run)    82.1
-total                                       179.1
+total                                       179.2
 ==========================================  ==========
 
 The top run counts each partition at the power of the partition's own run
-(record fxrx_intf/12) and each SRAM at its Liberty power on the workload,
+(record fxrx_intf/13) and each SRAM at its Liberty power on the workload,
 which is above the 3 mW per SRAM that the IR-drop target takes. Leakage of
 the top's cells and SRAMs is 2.4 mW of the total. The release 1.0 table put
 131.7 mW on the partitions: that figure held the four partitions' 83.7 mW and
@@ -210,13 +216,13 @@ each partition's current in at one point on each of its M6 pin straps, the
 point nearest the outline's centre, so the top's grid over the partitions
 has M7 straps every 5.4 um a rail and M8 every 10.8 um (record checks/23).
 ``make ir-fxrx`` spreads each partition's current over all of its pin vias
-instead, and adds the partition's own drop (record checks/25):
+instead, and adds the partition's own drop (record checks/29):
 
 =====  =========  ==============  ======================
 rail   top cells  partition pins  with the partition
 =====  =========  ==============  ======================
-VDD    0.994%     0.213%          0.585%
-VSS    0.942%     0.196%          0.568%
+VDD    0.984%     0.213%          0.585%
+VSS    0.928%     0.196%          0.568%
 =====  =========  ==============  ======================
 
 Both levels take ideal supplies at their pins, which are the 19 M9 straps of
@@ -242,18 +248,20 @@ The tester must meet these rules while it shifts:
 * ``clk_core`` is held low and the functional inputs steady, and the
   functional outputs and ``clk_oam`` are masked.
 * ``clk_scan`` runs at 10 ns, rising at 0 and falling at 5 ns.
-* ``scan_in`` changes only between 0.45 and 3.28 ns after the ``clk_scan``
-  edge at the pin, and ``scan_out`` is strobed between 7.15 ns and the next
-  edge. These windows take the clock arrivals of the layout of release 1.1
-  (record fxrx/18).
+* ``scan_in`` changes only between 0.47 and 3.28 ns after the ``clk_scan``
+  edge at the pin, and ``scan_out`` is strobed between 7.17 ns and the next
+  edge. These windows take the clock arrivals of the layout of release 1.2
+  (record fxrx/19).
 
 Capture cycles (``scan_en`` low under ``scan_mode``) run on ``clk_scan``
 too. The sign-off times no capture mode; ``make capture-hold`` times one with
 ``constraints/fxrx.capture.sdc``, flat at SS and FF. The top's flow balances
-clk_scan at the ring mux's scan input and mends capture hold at the top's
-registers in its ECO stage (record checks/24). One path inside a partition
-still misses by 0.15 ps at FF, and its register is listed under Open items
-for masking.
+clk_scan at the clock muxes' scan inputs, so that the ring and the divided
+clocks take it with about the functional steps against clk_core, and mends
+capture hold at the top's registers in its ECO stage (records checks/24 and
+checks/28). Every register of both levels holds in a capture cycle, by
++17.1 ps at SS and +2.1 ps at FF (record checks/29), so a test program
+masks no captured register.
 
 Timing exceptions
 -----------------
@@ -474,28 +482,27 @@ The SRAM abstract and Liberty come from the kit.
 Open items
 ----------
 
-* Both levels are signed off in release 1.1 (records fxrx_intf/12 and
-  fxrx/18). The two open items of release 1.0, the top's IR check and the
-  partition's rtl check, pass: the grid over the partitions was strengthened
-  where the IR check's current file put the drop (record checks/23), and
-  ``part_count`` is declared so that both tools name its registers alike.
-* The flat hierarchy's margins (record checks/25): the worst hold at FF is
-  +2.8 ps, inside a partition (clk_div2, as in the partition's own run), the
-  worst ingress setup +20.2 ps at SS, and the clk_core insertion delay 545.8
-  ps at SS, 49.2 ps under 595 ps.
-* The partitions' word registers follow the SRAMs by 27.7 to 31.4 ps at SS,
-  under the 40 to 55 ps that the arrival order plans (record checks/25). The
-  crossings, skew and flat hold that the order serves are met.
+* Both levels are signed off in release 1.2 (records fxrx_intf/13 and
+  fxrx/19), as in release 1.1. The two open items of release 1.0, the top's
+  IR check and the partition's rtl check, pass: the grid over the partitions
+  was strengthened where the IR check's current file put the drop (record
+  checks/23), and ``part_count`` is declared so that both tools name its
+  registers alike.
+* The flat hierarchy's margins (record checks/29): the worst hold at FF is
+  +3.6 ps, inside a partition (clk_div2), the worst ingress setup +15.1 ps at
+  SS, and the clk_core insertion delay 545.9 ps at SS, 49.1 ps under 595 ps.
+* The partitions' word registers follow the SRAMs by 27.3 to 31.0 ps at SS,
+  under the 40 to 55 ps that the arrival order plans (record checks/29). The
+  crossings, skew and flat hold that the order serves are met. The cause and
+  the trials are in record checks/28.
 * Capture cycles under ``scan_mode`` run on ``clk_scan`` and are no mode of
-  the sign-off. ``make capture-hold`` times them flat (record checks/24).
-  On the release 1.1 layout every register of the top holds, ``ring_out``
-  included; the ring's request handshake, which missed by up to 215.1 ps on
-  release 1.0, is balanced at the clock and mended in the ECO stage. One
-  path inside ``u_intf2`` misses by 0.15 ps at FF, ``u_ohx.taken_toggle``
-  (clk_div4) to ``u_ohx.taken_seen`` (clk_core), because under
-  ``scan_mode`` both clock muxes bypass the divider's register and the
-  matched delay, which agree at SS and differ by a few picoseconds at FF. A
-  test program for this layout masks the captured value of
-  ``u_intf2/u_ohx.taken_seen``.
+  the sign-off. ``make capture-hold`` times them flat. On the release 1.2
+  layout every register of both levels holds, ``ring_out`` included (record
+  checks/29). Release 1.1's layout missed by 0.15 ps at FF inside
+  ``u_intf2`` (``u_ohx.taken_toggle`` on clk_div4 to ``u_ohx.taken_seen`` on
+  clk_core), because under ``scan_mode`` the divided clocks lost the
+  dividers' lead over the matched delay and reached the partitions 46 to
+  53 ps ahead of clk_core at FF; a test program for that layout masks the
+  captured value of ``u_intf2/u_ohx.taken_seen``.
 * Every SRAM figure rests on the typical-only view of the kit with a 10%
   derate, and the SRAMs have no layout for DRC or LVS.

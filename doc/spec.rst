@@ -589,12 +589,14 @@ strips between SRAM rows.
 Insertion delay at SS is at most 595 ps on clk_core and 714 ps on the divided
 clocks, from the clock port to the register pins inside the partitions. We
 plan 120 ps in the generator, 200 ps in the top's tree to a partition pin and
-200 ps inside the partition. The release 1.1 layout reaches 545.8 ps on
-clk_core and 539.1 ps on the divided clocks at SS, and the clk_core tree
-spans 69.5 ps at SS and 51.0 ps at FF (run checks/25). The beats there
-follow the words by 24.2 to 27.6 ps, but the words follow the SRAMs by only
-27.7 to 31.4 ps, under the planned 40 to 55 ps; release 1.0 had 44.6 to
-46.3 ps (run checks/19).
+200 ps inside the partition. The release 1.2 layout reaches 545.9 ps on
+clk_core and 539.6 ps on the divided clocks at SS, and the clk_core tree
+spans 69.4 ps at SS and 51.8 ps at FF (run checks/29). The beats there
+follow the words by 23.3 to 27.6 ps, but the words follow the SRAMs by only
+27.3 to 31.0 ps, under the planned 40 to 55 ps; release 1.0 had 44.6 to
+46.3 ps (run checks/19). Trial layouts with the words inside their window
+missed flat hold at FF inside the partitions and spanned up to 98 ps of
+clk_core (run checks/28).
 
 Clock tree of the top
 ~~~~~~~~~~~~~~~~~~~~~
@@ -612,6 +614,18 @@ Clock tree of the top
   are the last clk_core sinks of all and set the insertion delay. At
   24 +/- 3 ps one partition's beats came 27.0 ps after its words, and its
   latest register 591.0 ps after the clk_core port at SS (run fxrx/16).
+* Under ``scan_mode`` every clock mux passes clk_scan, and the tree hook
+  gives the scan branch the functional steps, with delay buffers on the muxes'
+  scan inputs alone. The ring mux's scan input is delayed until the clk_ring
+  registers take clk_scan at the clk_core registers' mean arrival at SS. Each
+  divided mux's scan input is delayed until it trails the clk_core mux's by
+  the dividers' lead over the matched delay at FF less 10 ps (29.6 ps against
+  a lead of 38.9 ps on estimates, run fxrx/19). Without that delay the
+  divided clocks reached the partitions 84 to 90 ps (SS) and 46 to 53 ps (FF)
+  ahead of clk_core in a capture cycle, and a clk_div4 to clk_core path
+  inside a partition missed capture hold; a delay matched at SS came 9.8 ps
+  late at FF, where the partitions' clk_core to clk_div2 word registers hold
+  by a few ps (run checks/28).
 * The ECO stage on the routed top fixes each endpoint with less than 4 ps of
   hold slack at SS or FF with one delay cell in front of it, where its setup
   slack at SS is at least 40 ps. Hold is repaired on estimates before that,
@@ -764,16 +778,16 @@ path after 0.3 ns of setup uncertainty, and the layout uses less than 1 ns of
 it.
 
 The budgets count from the mean clk_scan arrival at the registers of the top,
-0.277 ns at FF and 0.455 ns at SS on the release 1.1 layout (run fxrx/18). The
+0.284 ns at FF and 0.468 ns at SS on the release 1.2 layout (run fxrx/19). The
 tester therefore sees these windows at the pins, counted from the clk_scan
 edge at the pin:
 
 ============  ===========================  ================================
 port          window                       bound
 ============  ===========================  ================================
-``scan_in``   may change from 0.45 to      minimum 0 at SS, maximum 3.0 ns
+``scan_in``   may change from 0.47 to      minimum 0 at SS, maximum 3.0 ns
               3.28 ns                      at FF
-``scan_out``  stable from 7.15 ns to       maximum 3.0 ns and 0.3 ns
+``scan_out``  stable from 7.17 ns to       maximum 3.0 ns and 0.3 ns
               0.29 ns after the next edge  uncertainty at SS, minimum 0 and
                                            10 ps uncertainty at FF
 ============  ===========================  ================================
@@ -787,12 +801,13 @@ figures of the scan ports so that each port keeps a check. The outputs may
 change 0.3 ns before the mean arrival. That allowance was sized on the first
 routed layout (run fxrx/09), where clk_scan reached the OAM and ring trees up
 to 300 ps before the clk_core registers. On the release 1.0 layout only
-``ring_out`` needed it, by 51.7 ps at SS. On the release 1.1 layout the ring
+``ring_out`` needed it, by 51.7 ps at SS. Since release 1.1 the ring
 registers take clk_scan at the mean arrival, since the top's tree delays the
-ring mux's scan input, and no output needs the allowance: without it
-``ring_out`` holds by 147.6 ps at SS and 42.9 ps at FF, and every other
-output by 69.9 ps or more (``make shift-output-hold`` in the release
-checkout of e8d5f84). The constraint keeps the allowance.
+ring mux's scan input, and no output needs the allowance: on the release 1.2
+layout ``ring_out`` holds by 134.2 ps at SS and 49.6 ps at FF without it,
+and every other output by 60.5 ps or more (``make shift-output-hold`` in the
+release checkout of 8edf17f, run checks/30). The constraint keeps the
+allowance.
 
 Scan ports in functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -71,3 +71,8 @@ checks/26-ci-time,both,ci,e8d5f84,,,,,,,,"14 passed in 20 min 9 s; sign-off run 
 checks/27-handoff-views,both,hand-off,e8d5f84 clean checkout,,,,,,,,"make handoff: views of both levels at SS, TT and FF; forwarded clk_oam slacks all positive"
 release/02-release-bars,fxrx,release bars,e8d5f84 clean checkout,0.0,0.0,9.0,,0,7878.1,58666,"SIGNOFF PASS under --release: 30 passed, record 20/20"
 release/02-release-bars,fxrx_intf,release bars,e8d5f84 clean checkout,36.0,0.0,2.8,,0,4303.1,22722,"SIGNOFF PASS under --release: 28 passed, record 20/20"
+checks/28-capture-hold,fxrx,own check,"trial builds of 9f99b03 and c5820c1, and of c5820c1 with a beat aim of 27 ps; release layout of e8d5f84",,,-5.61,,,,,"capture hold: divided muxes' scan chain matched at SS missed at FF (722 word registers, -5.61 ps), tuned at FF met (+1.3 ps FF); arrival order: chains kept at global route put words 49.9-54.0 ps after SRAMs but flat hold -3.93 ps FF, beat aim 27 -3.24 ps FF and clk_core spread 98.0 ps; taken back"
+fxrx_intf/13-signoff-whole,fxrx_intf,sign-off whole,8edf17f clean checkout,36.0,0.0,2.8,,0,4303.1,22722,"SIGNOFF PASS, 27 passed; same layout as release 1.1"
+fxrx/19-signoff-whole,fxrx,sign-off whole,8edf17f clean checkout,0.0,0.0,9.1,,0,7885.7,58606,"SIGNOFF PASS, 29 passed; delay cells on the divided muxes' scan inputs"
+checks/29-routed-checks,both,own checks,8edf17f clean checkout,,,3.6,,,,,"all pass; capture hold +17.1 ps SS, +2.1 ps FF; insertion 545.9 ps, skew 69.4/51.8 ps, ingress setup +15.1 ps SS; arrival order words 27.3-31.0 ps after SRAMs (plan 40-55)"
+checks/30-handoff-views,both,hand-off,8edf17f clean checkout,,,,,,,,"make handoff: views at SS, TT and FF, forwarded clk_oam slacks all positive; pin map unchanged; shift output hold ring_out +134.2 ps SS, +49.6 ps FF"
