@@ -76,3 +76,5 @@ fxrx_intf/13-signoff-whole,fxrx_intf,sign-off whole,8edf17f clean checkout,36.0,
 fxrx/19-signoff-whole,fxrx,sign-off whole,8edf17f clean checkout,0.0,0.0,9.1,,0,7885.7,58606,"SIGNOFF PASS, 29 passed; delay cells on the divided muxes' scan inputs"
 checks/29-routed-checks,both,own checks,8edf17f clean checkout,,,3.6,,,,,"all pass; capture hold +17.1 ps SS, +2.1 ps FF; insertion 545.9 ps, skew 69.4/51.8 ps, ingress setup +15.1 ps SS; arrival order words 27.3-31.0 ps after SRAMs (plan 40-55)"
 checks/30-handoff-views,both,hand-off,8edf17f clean checkout,,,,,,,,"make handoff: views at SS, TT and FF, forwarded clk_oam slacks all positive; pin map unchanged; shift output hold ring_out +134.2 ps SS, +49.6 ps FF"
+release/03-release-bars,fxrx,release bars,8edf17f clean checkout,0.0,0.0,9.1,,0,7885.7,58606,"SIGNOFF PASS under --release: 30 passed, record 20/20"
+release/03-release-bars,fxrx_intf,release bars,8edf17f clean checkout,36.0,0.0,2.8,,0,4303.1,22722,"SIGNOFF PASS under --release: 28 passed, record 20/20"

@@ -3,8 +3,12 @@ Capture hold at the divided clocks, and the arrival order traced
 
 Both items left open by release 1.1 (records checks/24 and checks/25) were
 traced on the release layout of e8d5f84 and tried on trial builds in the
-working folder, each a top layout from the clock tree on, with the
-partition of release 1.1 unchanged.
+working folder, each a whole top layout from the floorplan to GDS (the
+stages before the clock tree repeat those of release 1.1), with the
+partition of release 1.1 unchanged. Early checks of those builds read the
+flow's extraction of the top, or the sign-off's extraction from
+``signoff run signoff/fxrx.toml --only parasitics`` in a folder of its own,
+with the partition's sign-off extraction of release 1.1.
 
 Capture hold: the cause
 -----------------------
