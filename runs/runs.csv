@@ -78,3 +78,4 @@ checks/29-routed-checks,both,own checks,8edf17f clean checkout,,,3.6,,,,,"all pa
 checks/30-handoff-views,both,hand-off,8edf17f clean checkout,,,,,,,,"make handoff: views at SS, TT and FF, forwarded clk_oam slacks all positive; pin map unchanged; shift output hold ring_out +134.2 ps SS, +49.6 ps FF"
 release/03-release-bars,fxrx,release bars,8edf17f clean checkout,0.0,0.0,9.1,,0,7885.7,58606,"SIGNOFF PASS under --release: 30 passed, record 20/20"
 release/03-release-bars,fxrx_intf,release bars,8edf17f clean checkout,36.0,0.0,2.8,,0,4303.1,22722,"SIGNOFF PASS under --release: 28 passed, record 20/20"
+checks/31-ci-time,both,ci,3583a2f,,,,,,,,"14 passed in 20 min 14 s, alone on the machine; the mutant step sets the time"
