@@ -81,6 +81,9 @@ add function-fxrx "$CHECK_JOBS" "" \
     signoff_only signoff/fxrx.toml lock,design,bench,coverage "$LOG_DIR/function-fxrx" "$CHECK_JOBS"
 add function-fxrx_intf "$CHECK_JOBS" "" \
     signoff_only signoff/fxrx_intf.toml lock,design,bench "$LOG_DIR/function-fxrx_intf" "$CHECK_JOBS"
+# The ECO after release 1.2: its patched copy of the RTL, bench and model
+add function-fxrx_intf_eco "$CHECK_JOBS" "" \
+    "make eco-source && signoff_only signoff/fxrx_intf_eco.toml lock,design,bench $LOG_DIR/function-fxrx_intf_eco $CHECK_JOBS"
 add model 1 "" python3 -m pytest -q tests
 add bench-long "$LONG_BENCH_JOBS" "" make -j "$LONG_BENCH_JOBS" bench-long bench-mutant BENCH_THREADS=1
 
