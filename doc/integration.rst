@@ -7,9 +7,8 @@ copies of one hardened partition, ``fxrx_intf``, and sixteen
 host side of the DSP, with the FEC decoders abutting its west edge and the
 deframers across a channel on its east edge.
 
-Figures below come from the release run of release 1.2, commit 8edf17f (tag
-``v1.2``): the whole sign-off runs of records fxrx/19 (top) and fxrx_intf/13
-(partition), whose values stand in ``runs/signoff.csv``, and the project's
+Figures below come from the release run of release 1.2, commit 8edf17f: the
+whole sign-off runs of records fxrx/19 (top) and fxrx_intf/13 (partition), whose values stand in ``runs/signoff.csv``, and the project's
 checks of the released layouts (records checks/29 and checks/30). A line that
 names a record of release 1.1 (fxrx/18, fxrx_intf/12, checks/25, checks/27)
 or of release 1.0 (fxrx/17, fxrx_intf/11, checks/19, checks/20) gives that
