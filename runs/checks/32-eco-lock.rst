@@ -122,3 +122,12 @@ Not run here
   ``signoff run --release`` on both ECO configurations.
 * CI on a clean clone with the ECO step, and the command's mutant check of
   the ECO configuration in CI.
+
+Top sign-off
+------------
+
+``signoff run signoff/fxrx_eco.toml -j 10``, 14:15 to 15:05, without
+``--record``: 29 checks pass (frozen 4 of 4, goals, equiv, rtl, slack,
+power, ir, drc, lvs, gatesim, mutants among them). ``levels`` fails, because
+it reads the partition's ECO run, whose verdict is FAIL on ``record`` alone,
+and ``record`` fails because the configuration has no recorded row yet.
