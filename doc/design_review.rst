@@ -5,7 +5,9 @@ The plan was reviewed before the RTL was written, by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 the partition boundary and the corners, the clock and power plans, and the
 block's hazards. A second review of the plan added cases S1 to S5. Cases P1 to
-P5 are findings of later work, which were reviewed in the same way. Each
+P5 are findings of later work, which were reviewed in the same way. Cases E1
+to E5 come from the review of the ECO after release 1.2 (errored markers in
+the lock machine), which found no fault in the lock machine's behaviour. Each
 finding below is fixed in the specification and covered by the bench run or
 flow run named in its row. Bench runs are named by their ``+test`` argument.
 
@@ -165,3 +167,65 @@ Findings
        registers.
      - ``make capture-hold`` on the routed hierarchy (runs/checks/28,
        runs/checks/29)
+   * - E1
+     - The routed partition has a filler in every free site. Refilling the
+       whole layout removes every filler, while the ECO's frozen placement
+       allows no start cell to be moved or removed, so the ECO fails its own
+       sign-off.
+     - high
+     - Only the two fillers in the new gates' places (FILLER_215_331 and
+       FILLER_217_397) are removed, and only the gap left is filled again,
+       with two fillers. The frozen check counts no filler as a placed cell,
+       so the two names cannot be listed under ``frozen.except`` (they match
+       no change and fail the check). They are named in the configuration's
+       comment instead.
+     - frozen check of ``signoff/fxrx_intf_eco.toml`` (ports, pins, pin
+       order, outline, clock tree and placement kept, 0 changes) with its
+       goals met (cells added 2, removed 0, moved 0, nets rerouted 6), and
+       the ECO stage report (runs/checks/32)
+   * - E2
+     - A new register for the error flag would be a new clk_core sink, which
+       the kept clock tree forbids, and it would lengthen one scan chain in
+       every partition.
+     - high
+     - The ECO adds no register. The lock machine takes the rotator's
+       ``beat_error``, which is already at the stage where the marker is
+       judged.
+     - frozen check (clock tree kept, 0 changes), and scan shift simulation
+       on the ECO layout (``make eco-checks-routed``), which is pending
+   * - E3
+     - LOCKED with a miss count of 3 at ``miss_limit`` 4, and ``miss_limit``
+       is lowered to 2. If the next marker is an errored miss, release 1.2
+       goes to HUNT there, while the change holds LOCKED until the next clean
+       miss, so the old outcome in the interface document no longer holds.
+     - medium
+     - A lowered ``miss_limit`` or ``verify_frames`` acts at the next expected
+       marker that is a hit or a clean miss. The specification and the
+       interface document state it.
+     - bench ``errored_lowered`` (``make eco-bench``), which fails on the
+       release RTL (``make eco-bench-release``), runs/checks/32
+   * - E4
+     - At offset 10 the compare reads stream symbols 10 to 25, all in ``P``.
+       If the frame moves while ``C`` is flagged at each marker, every miss
+       is clean evidence but is taken as errored, so LOCKED holds and passes
+       misaligned payload until a marker's ``C`` is clean.
+     - medium
+     - None in this ECO. Separating the flags of ``P`` and ``C`` takes two new
+       registers, which E2 rules out. The specification states the case. It
+       needs the frame to move while the decoder keeps its lock and flags
+       exactly the beat after each marker.
+     - bench ``errored_beats`` (flag on ``P`` alone and on ``C`` alone, below
+       and above offset 25) and ``errored_offset0`` (``make eco-bench`` and
+       ``make eco-bench-release``, runs/checks/32)
+   * - E5
+     - Two planned runs cannot fail on release 1.2. An errored hit clears the
+       miss count in both versions, and a flag on ``C`` alone at offset 0
+       makes a clean miss in both.
+     - low
+     - Only runs whose outcome the change alters must fail on the release
+       RTL. The two others must pass on both versions, to catch a flag that
+       gates hits or reaches offset 0 from ``C``.
+     - ``make eco-bench-release``: ``errored_held``, ``errored_between``,
+       ``errored_lowered``, ``errored_fec_lock``, ``errored_verify`` and
+       ``errored_beats`` fail on the release RTL, and ``errored_hit`` and
+       ``errored_offset0`` pass on both (runs/checks/32)

@@ -86,7 +86,7 @@ port                              dir   clock       meaning
 ``oh_data[63:0]``                 out   clk_div4    OAM word
 ``cfg_am_threshold[3:0]``         in    clk_core    correlator threshold, bits
 ``cfg_verify_frames[1:0]``        in    clk_core    markers in a row to lock (0 is taken as 1)
-``cfg_miss_limit[3:0]``           in    clk_core    missed markers to lose lock (0 is taken as 1)
+``cfg_miss_limit[3:0]``           in    clk_core    clean misses to lose lock (0 is taken as 1)
 ``cfg_clear_counters``            in    clk_core    one-cycle pulse, clears the counters
 ``ctl_slip``                      in    clk_core    one-beat slip ahead of the gearbox
 ``sts_state[1:0]``                out   clk_core    0 HUNT, 1 VERIFY, 2 LOCKED
@@ -177,8 +177,9 @@ LOCK_CONFIG written during traffic or a relock       The partitions sample the n
                                                      edge and decide with it from the edge after that. A correlator
                                                      hit computed before that edge is still taken with the old
                                                      threshold. A lowered ``miss_limit`` or ``verify_frames`` acts
-                                                     at the next expected marker, even where the count already
-                                                     passed it.
+                                                     at the next expected marker that is a hit or a clean miss,
+                                                     even where the count already passed it. Errored misses before
+                                                     it change nothing.
 ``deskew_enable`` cleared while aligned or           The attempt or the alignment ends at once, egress carries gaps
 searching                                            from the next word, slips and delays return to zero, and
                                                      nothing is counted.
@@ -187,6 +188,33 @@ relock of one interface during an attempt or         The attempt or the alignmen
 while aligned                                        search restarts once all four are LOCKED. Neither count is
                                                      incremented.
 ===================================================  ================================================================
+
+Markers and FEC flags
+~~~~~~~~~~~~~~~~~~~~~
+
+An expected marker in VERIFY or LOCKED meets the ``fec_err`` of the frame beat
+that carries it, which is the OR of the flags of the two ingress beats the
+frame beat was built from (``P`` alone at offset 0).
+
+=============================================  ================================================================
+case                                           outcome
+=============================================  ================================================================
+hit in a flagged beat                          Counted as a hit. VERIFY adds to its hits in a row, and LOCKED
+                                               clears its miss count.
+miss in a clean beat                           Counted as a miss. VERIFY returns to HUNT, and LOCKED adds one
+                                               to its miss count.
+miss in a flagged beat (errored miss)          Not counted. VERIFY keeps its hits in a row, LOCKED keeps its
+                                               miss count, and ``sts_state`` and ``sts_relock_count`` do not
+                                               change.
+flag on ``C`` alone, offsets 1 to 24           An errored miss, although the compared symbols all lie in
+                                               ``P``.
+flag on ``C`` alone, offset 0                  The frame beat takes the flag of ``P`` alone, so the miss is
+                                               clean.
+every marker flagged, ``ing_fec_lock`` high    The partition stays LOCKED at its last offset, and the OH error
+                                               count counts each flagged OH beat.
+fall of ``ing_fec_lock`` during errored        VERIFY and LOCKED go to HUNT at once, and a fall in LOCKED
+misses                                         counts a relock.
+=============================================  ================================================================
 
 OAM port
 ~~~~~~~~

@@ -180,11 +180,13 @@ HUNT      The current group is tested in each valid cycle. The first hit
           ``G - 1`` to 0. HUNT starts at group 0.
 VERIFY    The locked offset is tested at each expected marker, 6,656 valid
           beats apart. After ``verify_frames`` hits in a row (2 after
-          reset) the state is LOCKED. A miss returns to HUNT at group 0.
-LOCKED    The locked offset is tested at each expected marker. A miss adds to
-          a count of missed markers and a hit clears it. When the count
-          reaches ``miss_limit`` (4 after reset) the state is HUNT, and the
-          relock counter of the interface counts one.
+          reset) the state is LOCKED. A clean miss returns to HUNT at group
+          0. An errored miss changes nothing.
+LOCKED    The locked offset is tested at each expected marker. A clean miss
+          adds to a count of missed markers and a hit clears it. An errored
+          miss leaves the count as it is. When the count reaches
+          ``miss_limit`` (4 after reset) the state is HUNT, and the relock
+          counter of the interface counts one.
 (reset)   While ``ing_fec_lock`` is low the state is HUNT, the current group is
           0 and nothing is tested. A fall of ``ing_fec_lock`` in VERIFY or
           LOCKED goes to HUNT at once, and a fall in LOCKED counts as a
@@ -194,6 +196,53 @@ LOCKED    The locked offset is tested at each expected marker. A miss adds to
 The state is coded 0 HUNT, 1 VERIFY, 2 LOCKED in ``sts_state``. With
 ``CORR_OFFSETS`` at 40 a hunt finds the marker within one frame, and at 10
 within four frames. Locking then takes ``verify_frames`` more frames.
+
+Errored markers
+^^^^^^^^^^^^^^^
+
+From release 1.3, which is made as an ECO on the layout of release 1.2, the
+lock machine does not count a missed marker that the FEC decoder has flagged.
+An uncorrectable codeword over a marker makes the compare miss although the
+frame has not moved, and in release 1.2 four such markers in a row (about
+24 us at 5.92 us a frame) ended LOCKED and left all sixteen egress streams
+with gaps for four to five frames.
+
+The flag is the ``fec_err`` of the frame beat that carries the expected
+marker, which is the OR of the flags of the two ingress beats it was built
+from (``P`` alone at offset 0). It reaches the lock machine with the beat
+from the rotator. In VERIFY and LOCKED each expected marker is judged as
+follows:
+
+* A hit counts as before, whether the beat is flagged or not. In VERIFY it
+  adds to the hits in a row, and in LOCKED it clears the miss count.
+* A clean miss (``fec_err`` low) counts as before. VERIFY returns to HUNT,
+  and LOCKED adds one to its miss count.
+* An errored miss (``fec_err`` high) is not counted. VERIFY keeps its count
+  of hits in a row, and LOCKED keeps its miss count, which is neither cleared
+  nor added to.
+
+HUNT is unchanged, and so is a fall of ``ing_fec_lock``, which still ends
+VERIFY and LOCKED at once. A lowered ``miss_limit`` or ``verify_frames``
+therefore acts at the next expected marker that is a hit or a clean miss.
+Ports, the register map, the counters, the latency and the throughput are
+the same as in release 1.2.
+
+Two cases follow from the choice of flag:
+
+* At offsets 0 to 24 the compare reads stream symbols ``r`` to ``r + 15``,
+  which all lie in ``P``. A flag on ``C`` alone still sets the frame beat's
+  ``fec_err`` at offsets 1 to 24, so a miss there is taken as errored although
+  the compared symbols are clean. At offset 0 the frame beat takes the flag of
+  ``P`` alone, and such a miss is clean. If the frame moves while the decoder
+  keeps its lock and flags the beat after each marker, LOCKED holds and passes
+  misaligned payload until a marker arrives with ``C`` clean. We keep the OR
+  because separating the two flags takes two new registers, which would add
+  clock tree sinks and lengthen a scan chain in every partition of the
+  finished layout.
+* A decoder that flags every marker while it keeps ``ing_fec_lock`` high
+  holds the partition in LOCKED at its last offset. This is intended, since
+  the decoder's lock is its verdict on the codeword stream. The OH error
+  counter counts the flagged OH beats meanwhile.
 
 Deinterleaver and frame start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
