@@ -215,14 +215,23 @@ ECO_CHECKS_DIR := $(ECO_DIR)/checks
 ECO_INTF_SIGNOFF_OUT := $(abspath $(BUILD))/signoff/fxrx_intf_eco
 ECO_TOP_SIGNOFF_OUT := $(abspath $(BUILD))/signoff/fxrx_eco
 ECO_CHECK_SETTINGS := CHECKS_DIR=$(ECO_CHECKS_DIR) INTF_SIGNOFF_OUT=$(ECO_INTF_SIGNOFF_OUT) \
-  FXRX_SIGNOFF_OUT=$(ECO_TOP_SIGNOFF_OUT)
+  FXRX_SIGNOFF_OUT=$(ECO_TOP_SIGNOFF_OUT) CHECK_INTF_VIEW_DIR=$(ECO_INTF_VIEW_DIR)
+
+# The partition's floorplan rules on the ECO's final layout: its ports,
+# pins, outline and chains are release 1.2's, and its cells keep to the rows.
+.PHONY: eco-fxrx_intf-check-floorplan
+eco-fxrx_intf-check-floorplan: $(ECO_INTF_DIR)/6_final.def
+	$(INTF_CHECK_FLOORPLAN) --def $(ECO_INTF_DIR)/6_final.def
 
 ECO_ROUTED_CHECKS = \
+  "floorplan-fxrx_intf eco-fxrx_intf-check-floorplan" \
+  "floorplan-fxrx fxrx-check-floorplan" \
   "scan-shift-fxrx_intf scan-shift-fxrx_intf INTF_SCAN_DB=$(ECO_INTF_DIR)/6_final.odb" \
   "scan-shift-fxrx scan-shift-fxrx FXRX_SCAN_DB=$(FXRX_DIR)/6_final.odb INTF_SCAN_DB=$(ECO_INTF_DIR)/6_final.odb" \
   "reset-fxrx_intf reset-xcheck-fxrx_intf INTF_RESET_NETLIST=$(ECO_INTF_SIGNOFF_OUT)/layout/final.v" \
   "reset-fxrx reset-xcheck-fxrx FXRX_RESET_NETLIST=$(ECO_TOP_SIGNOFF_OUT)/layout/final.v \
     INTF_RESET_NETLIST=$(ECO_INTF_SIGNOFF_OUT)/layout/final.v" \
+  "clocks-and-crossings crossing-report HANDOFF_INTF_DIR=$(ECO_INTF_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff" \
   "flat-timing flat-timing" \
   "capture-hold capture-hold" \
   "vt-share vt-share-all FXRX_VT_DEF=$(FXRX_DIR)/6_final.def INTF_VT_DEF=$(ECO_INTF_DIR)/6_final.def \

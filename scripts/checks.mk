@@ -23,6 +23,8 @@ SRAM_MODEL := rtl/macros/fakeram7_64x256.sv
 FXRX_SIGNOFF_OUT ?= $(abspath $(BUILD))/signoff/fxrx
 INTF_SIGNOFF_OUT ?= $(abspath $(BUILD))/signoff/fxrx_intf
 FXRX_BLOCK_INSTANCES := u_intf0 u_intf1 u_intf2 u_intf3
+# The partition's timing views that the top's checks read
+CHECK_INTF_VIEW_DIR ?= $(INTF_DIR)/views
 
 CHECK_SS_LIBS = $(ASAP7_SS_LIBS) $(ASAP7_DIR)/lib/NLDM/fakeram7_64x256.lib
 CHECK_FF_LIBS = $(ASAP7_FF_LIBS) $(ASAP7_DIR)/lib/NLDM/fakeram7_64x256.lib
@@ -260,7 +262,7 @@ ir-fxrx:
 	    $(INTF_SIGNOFF_OUT)/report.json) && \
 	echo "ir: partition $$partition_mw mW, own drop $$partition_pct %" && \
 	for net in VDD VSS; do \
-	  DB=$(FXRX_IR_DB) LIB_FILES="$(ASAP7_TT_LIBS) $(ASAP7_DIR)/lib/NLDM/fakeram7_64x256.lib $(INTF_DIR)/views/fxrx_intf_TT.lib" \
+	  DB=$(FXRX_IR_DB) LIB_FILES="$(ASAP7_TT_LIBS) $(ASAP7_DIR)/lib/NLDM/fakeram7_64x256.lib $(CHECK_INTF_VIEW_DIR)/fxrx_intf_TT.lib" \
 	    RC_SCRIPT=flow/fxrx/layer_rc.tcl POWER_TSV=$(FXRX_SIGNOFF_OUT)/power/instances.tsv \
 	    PARTITION_MASTER=fxrx_intf PARTITION_MW=$$partition_mw SRAM_MASTER=fakeram7_64x256 SRAM_MW=3 \
 	    NET=$$net VOLTS=$(IR_VOLTS) SOURCE_STEP=$(IR_SOURCE_STEP) WORK_DIR=$(CHECKS_DIR)/ir \
@@ -281,8 +283,8 @@ endpoint-slack-fxrx:
 	mkdir -p $(CHECKS_DIR)/slack
 	rm -f $(CHECKS_DIR)/slack/endpoints.tsv
 	@for mode in func shift; do for corner in SS FF; do \
-	  libs="$(CHECK_SS_LIBS) $(INTF_DIR)/views/fxrx_intf_SS.lib"; \
-	  [ $$corner = FF ] && libs="$(CHECK_FF_LIBS) $(INTF_DIR)/views/fxrx_intf_FF.lib"; \
+	  libs="$(CHECK_SS_LIBS) $(CHECK_INTF_VIEW_DIR)/fxrx_intf_SS.lib"; \
+	  [ $$corner = FF ] && libs="$(CHECK_FF_LIBS) $(CHECK_INTF_VIEW_DIR)/fxrx_intf_FF.lib"; \
 	  DB=$(FXRX_SLACK_DB) SPEF=$(FXRX_SLACK_SPEF) LIB_FILES="$$libs" SDC=$(abspath constraints/fxrx.$$mode.sdc) \
 	    CORNER=$$corner MODE=$$mode REPORT=$(CHECKS_DIR)/slack/endpoints.tsv \
 	    $(call pnr_script,scripts/endpoint_slack.tcl,$(CHECKS_DIR)/slack/$${mode}_$$corner.log) || exit 1; \
