@@ -11,11 +11,15 @@ cd "$(dirname "$0")/.."
 # partition's placement and views and the top's synthesis and placement follow
 # one another on 4, and the top's early run takes 3, since its audits run one
 # at a time.
+# The ECO configuration's mutants borrow 8 of the top mutant step's threads:
+# they start with it and run inside its preparation (two processes for about
+# eleven minutes), and end before its mutant runs take all ten.
 # The function, model, equivalence and partition early steps take 1 each in
 # what is left. The long bench step takes 2 and builds the RTL bench and its
 # mutant side by side, one thread each, once the early runs leave room.
 CI_THREADS=${CI_THREADS:-15}
 MUTANT_JOBS=${MUTANT_JOBS:-10}
+ECO_MUTANT_JOBS=${ECO_MUTANT_JOBS:-8}
 FLOW_JOBS=${FLOW_JOBS:-4}
 EARLY_JOBS=${EARLY_JOBS:-3}
 CHECK_JOBS=${CHECK_JOBS:-1}
@@ -43,7 +47,7 @@ early() {
 # name, threads, steps it needs, command; listed in the order they are started
 # when threads are free.
 names=()
-declare -A threads needs command state started seconds pids
+declare -A threads needs command state started seconds pids lender borrowed
 add() {
     local name=$1
     names+=("$name")
@@ -56,6 +60,13 @@ add() {
 
 add mutants-fxrx "$MUTANT_JOBS" "" \
     signoff_only signoff/fxrx.toml mutants "$LOG_DIR/mutants-fxrx" "$MUTANT_JOBS"
+# The ECO after release 1.2: the command's mutants of its patched copy, in
+# threads lent by mutants-fxrx while that prepares (see THREADS). Its copy is
+# made once, by a step of its own, since two steps read it.
+add eco-source 1 "" make eco-source
+add mutants-fxrx_intf_eco "$ECO_MUTANT_JOBS" "eco-source" \
+    signoff_only signoff/fxrx_intf_eco.toml mutants "$LOG_DIR/mutants-fxrx_intf_eco" "$ECO_MUTANT_JOBS"
+lender[mutants-fxrx_intf_eco]=mutants-fxrx
 
 # Partition flow through placement, with its constraint and floorplan checks
 add partition-place "$FLOW_JOBS" "" make ci-partition NUM_CORES="$FLOW_JOBS"
@@ -82,8 +93,8 @@ add function-fxrx "$CHECK_JOBS" "" \
 add function-fxrx_intf "$CHECK_JOBS" "" \
     signoff_only signoff/fxrx_intf.toml lock,design,bench "$LOG_DIR/function-fxrx_intf" "$CHECK_JOBS"
 # The ECO after release 1.2: its patched copy of the RTL, bench and model
-add function-fxrx_intf_eco "$CHECK_JOBS" "" \
-    "make eco-source && signoff_only signoff/fxrx_intf_eco.toml lock,design,bench $LOG_DIR/function-fxrx_intf_eco $CHECK_JOBS"
+add function-fxrx_intf_eco "$CHECK_JOBS" "eco-source" \
+    signoff_only signoff/fxrx_intf_eco.toml lock,design,bench "$LOG_DIR/function-fxrx_intf_eco" "$CHECK_JOBS"
 add model 1 "" python3 -m pytest -q tests
 add bench-long "$LONG_BENCH_JOBS" "" make -j "$LONG_BENCH_JOBS" bench-long bench-mutant BENCH_THREADS=1
 
@@ -122,12 +133,25 @@ while :; do
                 *) ready=0 ;;
             esac
         done
-        [ "$ready" -eq 1 ] && [ "${threads[$name]}" -le "$free" ] || continue
-        free=$((free - threads[$name]))
+        [ "$ready" -eq 1 ] || continue
+        # A step with a lender waits for it to start, and runs in its threads
+        # while it runs; once the lender has ended, it needs threads of its own.
+        host=${lender[$name]:-}
+        borrowed[$name]=0
+        if [ -n "$host" ]; then
+            case ${state[$host]} in
+                waiting) continue ;;
+                running) [ "${threads[$name]}" -le "${threads[$host]}" ] && borrowed[$name]=1 ;;
+            esac
+        fi
+        if [ "${borrowed[$name]}" -eq 0 ]; then
+            [ "${threads[$name]}" -le "$free" ] || continue
+            free=$((free - threads[$name]))
+        fi
         running=$((running + 1))
         state[$name]=running
         started[$name]=$SECONDS
-        echo "--- $name: started, ${threads[$name]} threads, at $((SECONDS - begin)) s"
+        echo "--- $name: started, ${threads[$name]} threads$([ "${borrowed[$name]}" -eq 1 ] && echo " of $host's"), at $((SECONDS - begin)) s"
         (
             export STEP_LOG=$LOG_DIR/$name.log
             echo "$ ${command[$name]}"
@@ -141,7 +165,7 @@ while :; do
     status=$?
     name=${pids[$done_pid]}
     unset "pids[$done_pid]"
-    free=$((free + threads[$name]))
+    [ "${borrowed[$name]:-0}" -eq 1 ] || free=$((free + threads[$name]))
     running=$((running - 1))
     if [ "$status" -eq 0 ]; then
         finish "$name" PASS
