@@ -182,7 +182,8 @@ Findings
      - frozen check of ``signoff/fxrx_intf_eco.toml`` (ports, pins, pin
        order, outline, clock tree and placement kept, 0 changes) with its
        goals met (cells added 2, removed 0, moved 0, nets rerouted 6), and
-       the ECO stage report (runs/checks/32)
+       the ECO stage report (runs/checks/32); the release run of the ECO
+       configuration (runs/fxrx_intf/14)
    * - E2
      - A new register for the error flag would be a new clk_core sink, which
        the kept clock tree forbids, and it would lengthen one scan chain in
@@ -191,8 +192,10 @@ Findings
      - The ECO adds no register. The lock machine takes the rotator's
        ``beat_error``, which is already at the stage where the marker is
        judged.
-     - frozen check (clock tree kept, 0 changes), and scan shift simulation
-       on the ECO layout (``make eco-checks-routed``), which is pending
+     - frozen check (clock tree kept, 0 changes, runs/fxrx_intf/14), and
+       scan shift simulation on the ECO layout (``make eco-checks-routed``:
+       5,018 flops on 8 chains at the partition, 25,112 at the top, every
+       chain shifts its pattern, runs/checks/34)
    * - E3
      - LOCKED with a miss count of 3 at ``miss_limit`` 4, and ``miss_limit``
        is lowered to 2. If the next marker is an errored miss, release 1.2
@@ -203,7 +206,7 @@ Findings
        marker that is a hit or a clean miss. The specification and the
        interface document state it.
      - bench ``errored_lowered`` (``make eco-bench``), which fails on the
-       release RTL (``make eco-bench-release``), runs/checks/32
+       release RTL (``make eco-bench-release``), runs/checks/33
    * - E4
      - At offset 10 the compare reads stream symbols 10 to 25, all in ``P``.
        If the frame moves while ``C`` is flagged at each marker, every miss
@@ -216,7 +219,7 @@ Findings
        exactly the beat after each marker.
      - bench ``errored_beats`` (flag on ``P`` alone and on ``C`` alone, below
        and above offset 25) and ``errored_offset0`` (``make eco-bench`` and
-       ``make eco-bench-release``, runs/checks/32)
+       ``make eco-bench-release``, runs/checks/33)
    * - E5
      - Two planned runs cannot fail on release 1.2. An errored hit clears the
        miss count in both versions, and a flag on ``C`` alone at offset 0
@@ -228,4 +231,4 @@ Findings
      - ``make eco-bench-release``: ``errored_held``, ``errored_between``,
        ``errored_lowered``, ``errored_fec_lock``, ``errored_verify`` and
        ``errored_beats`` fail on the release RTL, and ``errored_hit`` and
-       ``errored_offset0`` pass on both (runs/checks/32)
+       ``errored_offset0`` pass on both (runs/checks/33)

@@ -79,3 +79,8 @@ checks/30-handoff-views,both,hand-off,8edf17f clean checkout,,,,,,,,"make handof
 release/03-release-bars,fxrx,release bars,8edf17f clean checkout,0.0,0.0,9.1,,0,7885.7,58606,"SIGNOFF PASS under --release: 30 passed, record 20/20"
 release/03-release-bars,fxrx_intf,release bars,8edf17f clean checkout,36.0,0.0,2.8,,0,4303.1,22722,"SIGNOFF PASS under --release: 28 passed, record 20/20"
 checks/31-ci-time,both,ci,3583a2f,,,,,,,,"14 passed in 20 min 14 s, alone on the machine; the mutant step sets the time"
+checks/32-eco-lock,fxrx_intf,ECO stage,405e03f + working tree,36.0,0.0,2.8,,0,4303.3,,"two gates in two fillers, six nets routed again; through the gates +81.3 ps setup SS, +82.8 ps hold FF; ECO configurations run without --record"
+checks/33-eco-bench,fxrx_intf,ECO bench,aa0ee0e,,,,,,,,"8 directed runs pass on the patched RTL; 6 altered runs fail and 2 kept pass on release 1.2 RTL; 12 of 12 mutants caught"
+fxrx_intf/14-eco-signoff,fxrx_intf,sign-off whole (ECO),7cc77e8 clean checkout,36.0,0.0,2.8,,0,4303.3,22546,"SIGNOFF PASS, 28 passed; frozen 6 of 6, cells added 2, moved/removed/resized 0, nets rerouted 6"
+fxrx/20-eco-signoff,fxrx,sign-off whole (ECO),7cc77e8 clean checkout,0.0,0.0,9.1,,0,7885.7,58606,"SIGNOFF PASS, 30 passed; top layout byte-equal to release 1.2, ECO partition's views and GDS"
+checks/34-eco-routed-checks,both,own checks (ECO),7cc77e8 clean checkout,,,3.6,,,,,"all pass; figures of release 1.2 but flat egress hold +28.4 ps FF (+28.8) and partition SLVT 11.8% (11.7%)"
