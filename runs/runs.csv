@@ -86,3 +86,4 @@ fxrx/20-eco-signoff,fxrx,sign-off whole (ECO),7cc77e8 clean checkout,0.0,0.0,9.1
 checks/34-eco-routed-checks,both,own checks (ECO),7cc77e8 clean checkout,,,3.6,,,,,"all pass; figures of release 1.2 but flat egress hold +28.4 ps FF (+28.8) and partition SLVT 11.8% (11.7%)"
 release/04-release-bars,fxrx_intf,release bars (ECO),7cc77e8 clean checkout,36.0,0.0,2.8,,0,4303.3,22546,"signoff/fxrx_intf_eco.toml: SIGNOFF PASS under --release, 29 passed, record 20/20"
 release/04-release-bars,fxrx,release bars (ECO),7cc77e8 clean checkout,0.0,0.0,9.1,,0,7885.7,58606,"signoff/fxrx_eco.toml: SIGNOFF PASS under --release, 31 passed, record 20/20"
+checks/35-ci-time,both,ci,dab57e9,,,,,,,,"17 passed in 17 min 47 s (1067 s), clean clone, empty HOME, alone on the machine; ECO mutants in threads lent by the top's mutant step"
