@@ -83,7 +83,7 @@ checks/32-eco-lock,fxrx_intf,ECO stage,405e03f + working tree,36.0,0.0,2.8,,0,43
 checks/33-eco-bench,fxrx_intf,ECO bench,aa0ee0e,,,,,,,,"8 directed runs pass on the patched RTL; 6 altered runs fail and 2 kept pass on release 1.2 RTL; 12 of 12 mutants caught"
 fxrx_intf/14-eco-signoff,fxrx_intf,sign-off whole (ECO),7cc77e8 clean checkout,36.0,0.0,2.8,,0,4303.3,22546,"SIGNOFF PASS, 28 passed; frozen 6 of 6, cells added 2, moved/removed/resized 0, nets rerouted 6"
 fxrx/20-eco-signoff,fxrx,sign-off whole (ECO),7cc77e8 clean checkout,0.0,0.0,9.1,,0,7885.7,58606,"SIGNOFF PASS, 30 passed; top layout byte-equal to release 1.2, ECO partition's views and GDS"
-checks/34-eco-routed-checks,both,own checks (ECO),7cc77e8 clean checkout,,,3.6,,,,,"all pass; figures of release 1.2 but flat egress hold +28.4 ps FF (+28.8) and partition SLVT 11.8% (11.7%)"
+checks/34-eco-routed-checks,both,own checks (ECO),7cc77e8 clean checkout,,,3.6,,,,,"all pass; figures of release 1.2 but flat egress hold +28.4 ps FF (+28.8), four other flat figures by 0.1 to 0.3 ps, and partition SLVT 11.8% (11.7%)"
 release/04-release-bars,fxrx_intf,release bars (ECO),7cc77e8 clean checkout,36.0,0.0,2.8,,0,4303.3,22546,"signoff/fxrx_intf_eco.toml: SIGNOFF PASS under --release, 29 passed, record 20/20"
 release/04-release-bars,fxrx,release bars (ECO),7cc77e8 clean checkout,0.0,0.0,9.1,,0,7885.7,58606,"signoff/fxrx_eco.toml: SIGNOFF PASS under --release, 31 passed, record 20/20"
 checks/35-ci-time,both,ci,dab57e9,,,,,,,,"17 passed in 17 min 47 s (1067 s), clean clone, empty HOME, alone on the machine; ECO mutants in threads lent by the top's mutant step"
