@@ -242,7 +242,9 @@ def run_interface(ingress, config):
             frame_beat = (frame_beat + 1) % FRAME_BEATS
             if frame_beat == 0:
                 marker = hits[beat - 1, offset]
-                if state == VERIFY:
+                # A miss in a frame beat with fec_err leaves the state and the counts as they are.
+                errored_miss = not marker and (errors[beat - 1] or (offset != 0 and errors[beat]))
+                if state == VERIFY and not errored_miss:
                     if marker:
                         verified += 1
                         if verified >= verify_frames:
@@ -251,7 +253,7 @@ def run_interface(ingress, config):
                             trace.lock_cycles.append(cycle)
                     else:
                         state = HUNT
-                else:
+                elif state == LOCKED and not errored_miss:
                     if marker:
                         misses = 0
                     else:
@@ -504,6 +506,10 @@ def build_ingress(case, extra_frames=0):
                 instance[k, OH_BEAT, :] = oh_beat(word, setup["member"], f)
             stream.append(instance.transpose(1, 2, 0).reshape(-1))
         symbols = np.concatenate(stream)[:valid_beats * BEAT_SYMBOLS]
+        for miss in case.get("marker_misses", []):
+            if miss["interface"] == p:
+                start = prefix + miss["frame"] * FRAME_BEATS * BEAT_SYMBOLS
+                symbols[start:start + PATTERN_SYMBOLS] ^= (1 << SYMBOL_BITS) - 1
 
         data = rng.integers(0, 1 << SYMBOL_BITS, (cycles, BEAT_SYMBOLS), dtype=np.uint16)
         data[valid_cycles] = symbols.reshape(valid_beats, BEAT_SYMBOLS)

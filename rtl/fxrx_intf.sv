@@ -168,6 +168,7 @@ module fxrx_intf
     .hit            (hit),
     .hit_group      (hit_group),
     .beat_valid     (beat_valid),
+    .beat_error     (beat_error),
     .verify_frames  (verify_frames),
     .miss_limit     (miss_limit),
     .clear_counters (clear_counters),

@@ -46,6 +46,7 @@ package fxrx_tb_pkg;
   logic [1:0] bad_member [4];
   int marker_errors [4][MAX_FRAMES];       // bits inverted in the compared marker symbols
   logic [159:0] marker_flips [4][MAX_FRAMES];  // further bits inverted in the compared marker symbols
+  logic [1:0] marker_flags [4][MAX_FRAMES];    // fec_err on the ingress beats that start frame beats 0 and 1
 
   // DECODER STATE
   longint beat_next [4];                   // frame beat that starts in the next valid ingress beat

@@ -43,6 +43,7 @@ module fxrx_tb_source
     for (int f = 0; f < MAX_FRAMES; f++) begin
       marker_errors[INTERFACE][f] = 0;
       marker_flips[INTERFACE][f] = '0;
+      marker_flags[INTERFACE][f] = '0;
       lead_edge[INTERFACE][f] = -1;
       oh_edge[INTERFACE][f] = -1;
       oh_errored[INTERFACE][f] = 0;
@@ -105,7 +106,8 @@ module fxrx_tb_source
       pair = {current, previous};
       data = pair[(40 - rotation[INTERFACE]) * 10 +: 400];
       valid = 1;
-      fec_err = frame == error_frame[INTERFACE] && position == error_beat[INTERFACE];
+      fec_err = frame == error_frame[INTERFACE] && position == error_beat[INTERFACE]
+                || position < 2 && marker_flags[INTERFACE][frame][position];
       sent_beat[INTERFACE][slot] = have_previous ? beat_next[INTERFACE] - 1 : -1;
       if (position == FIRST_PAYLOAD)
         lead_edge[INTERFACE][frame] = edge_index;

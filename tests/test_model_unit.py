@@ -79,6 +79,49 @@ def test_missed_markers_relock():
     assert trace.lock_cycles[1] == frame_beat_cycle(case, ingress, 0, 9, 1)
 
 
+
+def errored_case(misses, flags, frames=12, offsets=(0, 17, 39, 5)):
+    # misses and flags are (frame, beat) pairs of interface 0; beat 0 flags P and beat 1 flags C
+    errors = [{"interface": 0, "frame": f, "beat": b} for f, b in flags]
+    case = make_case(offsets=offsets, frames=frames, errors=errors,
+                     marker_misses=[{"interface": 0, "frame": f} for f in misses])
+    ingress, _ = fm.build_ingress(case)
+    return case, ingress, fm.run_interface(ingress[0], fm.LockConfig())
+
+
+def test_errored_misses_hold_the_count():
+    case, ingress, trace = errored_case(range(3, 10), [(f, f % 2) for f in range(6, 9)], offsets=(17, 0, 39, 5))
+    assert trace.state[frame_beat_cycle(case, ingress, 0, 8, 4)] == fm.LOCKED
+    assert trace.state[frame_beat_cycle(case, ingress, 0, 9, 4)] == fm.HUNT
+    assert trace.relocks == 1
+
+
+def test_flag_on_c_alone():
+    flags = [(f, 1) for f in range(3, 7)]
+    case, ingress, trace = errored_case(range(3, 7), flags, offsets=(10, 0, 39, 5))
+    assert trace.relocks == 0
+    assert trace.state[frame_beat_cycle(case, ingress, 0, 7, 4)] == fm.LOCKED
+    # at offset 0 the frame beat takes P's flag alone, so these misses are clean
+    case, ingress, trace = errored_case(range(3, 7), flags, offsets=(0, 17, 39, 5))
+    assert trace.relocks == 1
+    assert trace.state[frame_beat_cycle(case, ingress, 0, 5, 4)] == fm.LOCKED
+    assert trace.state[frame_beat_cycle(case, ingress, 0, 6, 4)] == fm.HUNT
+
+
+def test_errored_miss_in_verify():
+    case, ingress, trace = errored_case([1], [(1, 0)], frames=6)
+    assert trace.relocks == 0
+    assert trace.state[frame_beat_cycle(case, ingress, 0, 1, 4)] == fm.VERIFY
+    assert trace.lock_cycles == [frame_beat_cycle(case, ingress, 0, 3, 1)]
+
+
+def test_errored_hit_clears_the_count():
+    case, ingress, trace = errored_case([3, 4, 5, 7, 8, 9, 10], [(6, 0)])
+    assert trace.state[frame_beat_cycle(case, ingress, 0, 9, 4)] == fm.LOCKED
+    assert trace.state[frame_beat_cycle(case, ingress, 0, 10, 4)] == fm.HUNT
+    assert trace.relocks == 1
+
+
 # WINDOW RULE
 def deskew_events(starts, lock_cycles, frames=3, origin=1000):
     cycles = origin + frames * FRAME
