@@ -6,8 +6,10 @@ through it: area and pin counts against the floorplan, timing budgets across
 the partition boundary and the corners, the clock and power plans, and the
 block's hazards. A second review of the plan added cases S1 to S5. Cases P1 to
 P5 are findings of later work, which were reviewed in the same way. Cases E1
-to E5 come from the review of the ECO after release 1.2 (errored markers in
-the lock machine), which found no fault in the lock machine's behaviour. Each
+to E5 come from the review of the errored-marker change in the lock machine,
+which found no fault in the lock machine's behaviour. Cases F1 to F3 are
+faults of the RTL against the specification, found on legal input after
+release 1.3 and mended at their causes. Each
 finding below is fixed in the specification and covered by the bench run or
 flow run named in its row. Bench runs are named by their ``+test`` argument.
 
@@ -232,3 +234,39 @@ Findings
        ``errored_lowered``, ``errored_fec_lock``, ``errored_verify`` and
        ``errored_beats`` fail on the release RTL, and ``errored_hit`` and
        ``errored_offset0`` pass on both (runs/checks/33)
+   * - F1
+     - HUNT, every beat valid, a marker at offset ``r`` in ``P`` and
+       ``ing_fec_lock`` low up to the edge that samples ``C``. The hit of
+       that frame beat leaves the correlator two edges later, when the
+       lock is high again, and VERIFY starts at offset ``r``. A decoder that
+       comes back on a new stream then locks a frame late.
+     - high
+     - The lock flag of the counted beat follows it through two registers
+       beside the correlator, and a hit is taken only with that flag high.
+       A fall sampled while a marker is still in the correlator leaves the
+       marker unjudged. The specification's lock machine section states both.
+     - bench ``lock_rise_marker``, which fails on the RTL of release 1.3
+       (runs/checks/36)
+   * - F2
+     - Shift mode (``scan_mode`` and ``scan_en`` high, clk_scan toggling).
+       Every clock mux passes clk_scan, so clk_core and clk_div2 are one
+       clock, and ``beat_a_still_at_word_edge`` fails at the fourth clk_scan
+       edge in every partition.
+     - medium
+     - The assertion is held off under ``scan_mode``, where the multicycle
+       that it guards is not used. The other assertions of both levels were
+       read for the same cause and hold in shift.
+     - bench ``shift_assertions``, which fails on the RTL of release 1.3
+       (runs/checks/36)
+   * - F3
+     - A read to node 5 is acknowledged, and ``rst_core_n`` is asserted
+       before the ring side loads the result. In reset the response
+       registers moved to an error at every clk_core edge, without the
+       acknowledge toggle that the crossing's written reason relies on, so
+       the ring side could load a word that is neither the value nor zero.
+     - high
+     - In reset the response registers change only in the cycle that
+       acknowledges a pending toggle. An assertion in the node holds them to
+       the toggle.
+     - bench ``ring_core_reset`` with the bench's check of the response
+       registers, which fails on the RTL of release 1.3 (runs/checks/36)

@@ -117,8 +117,9 @@ clk_oam   out    clk_div4 of the block             the OAM processor must run on
   and 0.37 to 0.40 ns in release 1.0). Because the OAM budgets count from
   this pin, the clock insertion inside the processor comes out of its 1.4 ns.
 * ``clk_oam`` is low while ``rst_core_n`` and ``rst_oam_n`` are both asserted
-  and for eight ``clk_core`` cycles after the dividers restart. A reset of one
-  domain alone leaves it running.
+  and for eight ``clk_core`` cycles after the dividers restart. A ``clk_oam``
+  pulse under way when the dividers stop can end after one ``clk_core``
+  cycle. A reset of one domain alone leaves it running.
 
 Resets
 ------
@@ -134,7 +135,8 @@ reset alone     seen at the ports
 ==============  ========================================================================
 ``rst_core_n``  Every egress stream carries gaps, and ingress beats are dropped.
                 Ring requests get error responses, and the registers return to
-                their reset values. OAM words already handed to the clk_div4 side
+                their reset values, except OAM_LOST, which only ``rst_oam_n``
+                clears. OAM words already handed to the clk_div4 side
                 are still delivered.
 ``rst_oam_n``   ``oam_valid`` falls and ``oam_ready`` is ignored. Words offered
                 meanwhile are lost and not counted. Framing, deskew and egress

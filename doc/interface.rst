@@ -57,7 +57,9 @@ Transfers
   ``clk_oam`` edge. While ``oam_valid`` is high and ``oam_ready`` low,
   ``oam_instance`` and ``oam_data`` do not change.
 * Ring: one word enters at ``ring_in`` and one leaves at ``ring_out`` at every
-  ``clk_ring`` edge, each ten edges after it entered, unless the node
+  ``clk_ring`` edge. A word sampled from ``ring_in`` at a ``clk_ring`` edge is
+  on ``ring_out`` from the ninth edge after it, so that the next node samples
+  it ten edges after this one did, unless the node
   answers a request in its place.
 
 Partition ports
@@ -90,7 +92,8 @@ port                              dir   clock       meaning
 ``cfg_clear_counters``            in    clk_core    one-cycle pulse, clears the counters
 ``ctl_slip``                      in    clk_core    one-beat slip ahead of the gearbox
 ``sts_state[1:0]``                out   clk_core    0 HUNT, 1 VERIFY, 2 LOCKED
-``sts_offset[5:0]``               out   clk_core    rotation offset
+``sts_offset[5:0]``               out   clk_core    rotation offset; in HUNT, the offset of the last
+                                                    hit taken (0 after reset)
 ``sts_member[1:0]``               out   clk_core    member number from the last good OH beat
 ``sts_member_valid``              out   clk_core    a good OH beat was seen since lock
 ``sts_relock_count[15:0]``        out   clk_core    times LOCKED was lost, saturating
@@ -104,8 +107,16 @@ port                              dir   clock       meaning
 
 The ``cfg_*`` inputs pass one register at the partition's edge, and
 ``ctl_slip`` one register in the gearbox, so each acts one ``clk_core`` edge
-after the top's register changes. The top holds ``oh_ready`` high whenever
-its clk_div4 logic is out of reset, and a partition is therefore not stalled.
+after the top's register changes. Turning the slip on repeats, and turning it
+off drops, the beat that the deinterleaver holds after the edge at which the
+gearbox's register takes the new ``ctl_slip``. The top holds ``oh_ready`` high
+whenever its clk_div4 logic is out of reset, and a partition is therefore not
+stalled.
+
+``rst_div2_n`` falls one or two ``clk_core`` cycles after ``rst_core_n``, or at
+once while the divided clocks are held, and rises three or four cycles after
+it while they run and up to eight after the dividers restart. ``phase_div2``
+is low while the divided clocks are held.
 
 Register map
 ------------
@@ -128,7 +139,8 @@ address  name           kind  reset         fields
                                             [12+p]
 0x05     GROUP_COUNTS   RO    0x00000000    [15:0] realign count (alignment lost); [31:16] failed attempts
 0x06     OAM_LOST       RO    0x00000000    [15:0] words replaced in the OAM holding registers
-0x08+p   INTF_STATUS    RO    0x00000000    [1:0] sts_state; [7:2] sts_offset; [9:8] sts_member;
+0x08+p   INTF_STATUS    RO    0x00000000    [1:0] sts_state; [7:2] sts_offset (in HUNT, the offset
+                                            of the last hit taken, 0 after reset); [9:8] sts_member;
                                             [10] sts_member_valid; [17:11] delay ``D[p]`` in beats
 0x0C+p   INTF_COUNTS    RO    0x00000000    [15:0] sts_relock_count; [31:16] sts_oh_error_count
 0x10+p   INTF_OH_LOST   RO    0x00000000    [15:0] sts_oh_lost_count
@@ -269,9 +281,9 @@ Deskew retries
 ===========================================  ===============================================================
 case                                         outcome
 ===========================================  ===============================================================
-frame start during the three cycles that     It belongs to no window, but it restarts the count of quiet
-evaluate a window                            beats, so the next window opens at the first frame start of
-                                             the next frame.
+frame start after ``t0 + 126`` in the        It belongs to no window, but it restarts the count of quiet
+window's last word, or in the next word,     beats, so the next window opens at the first frame start of
+while the window is evaluated                the next frame.
 frame start in the search after fewer than   It opens no window and restarts the count of quiet beats.
 128 quiet beats
 second frame start of one interface in a     The attempt fails as ``skew_error``, the failure count counts
@@ -293,22 +305,28 @@ first one after the reset ends.
 reset alone       transfer under way                               first transfer after the reset ends
 ================  ===============================================  ===============================================
 ``rst_core_n``    Ring requests get error responses, and the       A ring request is served if its access starts
-                  registers return to their reset values. Egress   three ``clk_ring`` edges or more after the
-                  carries gaps within five ``clk_core`` edges.     clk_core logic leaves reset, and gets an error
-                  OAM words already handed to the clk_div4 side    response if it starts within two. The first
-                  are delivered.                                   valid ingress beat is taken as the previous
-                                                                   beat of the next one, so a marker that starts
+                  registers return to their reset values, except   three ``clk_ring`` edges or more after the
+                  OAM_LOST, which only ``rst_oam_n`` clears.       clk_core logic leaves reset, and gets an error
+                  Egress carries gaps within five ``clk_core``     response if it starts within two. The first
+                  edges. OAM words already handed to the clk_div4  valid ingress beat is taken as the previous
+                  side are delivered.                              beat of the next one, so a marker that starts
                                                                    in it is found. Egress carries gaps until the
                                                                    group aligns again.
 ``rst_oam_n``     The offered word, held words and words           ``oam_ready`` counts from the first ``clk_oam``
                   arriving meanwhile are lost and not counted.     edge after the clk_div4 logic leaves reset. The
                   ``oam_valid`` falls within five ``clk_oam``      first word offered is from the next OH beat,
                   edges. OAM_LOST returns to zero.                 partition 0 first.
-``rst_ring_n``    A packet inside the node is lost without a       ``ring_out`` carries what enters ``ring_in`` from
-                  response. A write whose access had already       the release on, ten cycles later. Every request
-                  started may still land.                          whose header enters after the release is served.
+``rst_ring_n``    A packet inside the node is lost without a       Words that enter within five ``clk_ring`` edges
+                  response. A write whose access had already       of the release may be lost. From then on
+                  started may still land.                          ``ring_out`` carries what enters ``ring_in``, ten
+                                                                   cycles later, and every request is served,
+                                                                   except one within two words behind a data word
+                                                                   with bit 15 high of a packet that the reset
+                                                                   cut, which the node takes for a header.
 ================  ===============================================  ===============================================
 
 Under ``rst_core_n`` and ``rst_oam_n`` together the dividers stop and
-``clk_oam`` is low. It resumes eight ``clk_core`` cycles after the dividers
-restart, and ``oam_valid`` is low at its first edge.
+``clk_oam`` is low. A ``clk_oam`` pulse under way when the dividers stop can
+end after one ``clk_core`` cycle. ``clk_oam`` resumes eight ``clk_core``
+cycles after the dividers restart, and ``oam_valid`` is low at its first
+edge.

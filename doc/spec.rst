@@ -188,9 +188,13 @@ LOCKED    The locked offset is tested at each expected marker. A clean miss
           ``miss_limit`` (4 after reset) the state is HUNT, and the relock
           counter of the interface counts one.
 (reset)   While ``ing_fec_lock`` is low the state is HUNT, the current group is
-          0 and nothing is tested. A fall of ``ing_fec_lock`` in VERIFY or
-          LOCKED goes to HUNT at once, and a fall in LOCKED counts as a
-          relock.
+          0 and nothing is tested. A frame beat whose ``C`` was sampled while
+          ``ing_fec_lock`` was low is never tested, even if its count leaves
+          the correlator after the lock has risen. A fall of
+          ``ing_fec_lock`` in VERIFY or LOCKED goes to HUNT at once, and a
+          fall in LOCKED counts as a relock. A hit or marker still in the
+          correlator when the fall is sampled is neither taken nor judged,
+          so VERIFY ends without LOCKED and no relock is counted.
 ========  ====================================================================
 
 The state is coded 0 HUNT, 1 VERIFY, 2 LOCKED in ``sts_state``. With
@@ -200,12 +204,11 @@ within four frames. Locking then takes ``verify_frames`` more frames.
 Errored markers
 ^^^^^^^^^^^^^^^
 
-From release 1.3, which is made as an ECO on the layout of release 1.2, the
-lock machine does not count a missed marker that the FEC decoder has flagged.
-An uncorrectable codeword over a marker makes the compare miss although the
-frame has not moved, and in release 1.2 four such markers in a row (about
-24 us at 5.92 us a frame) ended LOCKED and left all sixteen egress streams
-with gaps for four to five frames.
+The lock machine does not count a missed marker that the FEC decoder has
+flagged. An uncorrectable codeword over a marker makes the compare miss
+although the frame has not moved, and four such markers in a row (about 24 us
+at 5.92 us a frame) would otherwise end LOCKED and leave all sixteen egress
+streams with gaps for four to five frames.
 
 The flag is the ``fec_err`` of the frame beat that carries the expected
 marker, which is the OR of the flags of the two ingress beats it was built
@@ -221,11 +224,10 @@ follows:
   of hits in a row, and LOCKED keeps its miss count, which is neither cleared
   nor added to.
 
-HUNT is unchanged, and so is a fall of ``ing_fec_lock``, which still ends
-VERIFY and LOCKED at once. A lowered ``miss_limit`` or ``verify_frames``
-therefore acts at the next expected marker that is a hit or a clean miss.
-Ports, the register map, the counters, the latency and the throughput are
-the same as in release 1.2.
+HUNT does not read the flag, and a fall of ``ing_fec_lock`` ends VERIFY and
+LOCKED at once whatever the flags. A lowered ``miss_limit`` or
+``verify_frames`` acts at the next expected marker that is a hit or a clean
+miss.
 
 Two cases follow from the choice of flag:
 
@@ -251,7 +253,10 @@ Only in LOCKED does the partition pass beats. In HUNT and VERIFY all beats
 leave as gaps. In LOCKED a frame beat leaves valid when it is a payload beat
 (frame beats 4 to 6,655), and frame beat 4 carries the frame start flag. A
 frame beat's ``fec_err`` is the OR of the flags of the two ingress beats it
-was built from.
+was built from. When ``ing_fec_lock`` falls in LOCKED, the frame beat whose
+``C`` was sampled one edge before the low and every later one leave as gaps,
+so one frame beat built from beats sampled with the lock high is lost. An OH
+beat among them is neither captured nor counted.
 
 Overhead extraction
 ~~~~~~~~~~~~~~~~~~~
@@ -280,8 +285,9 @@ Slip and gearbox
 
 While ``ctl_slip`` is high the beat stream passes one extra clk_core register
 before the gearbox, which moves each beat into the other half of a word.
-Turning the slip on repeats one beat and turning it off drops one, which
-happens only while the group is unaligned. At each clk_div2 edge the word
+Turning the slip on repeats, and turning it off drops, the beat that the
+deinterleaver holds after the edge at which the gearbox's register takes the
+new ``ctl_slip``. This happens only while the group is unaligned. At each clk_div2 edge the word
 register takes beat B, the beat that the deinterleaver (or the slip
 register) holds, and beat A, the one it held a cycle before, which a
 clk_core hold register keeps:
@@ -377,7 +383,8 @@ reset alone     effect
                 counters. The deskew controller, crossbar and egress are
                 cleared, so the egress streams carry gaps (``egr_valid``
                 and ``egr_sof`` low). The registers return to their reset
-                values. A ring request that arrives meanwhile is answered
+                values, except OAM_LOST, which only ``rst_oam_n`` clears.
+                A ring request that arrives meanwhile is answered
                 with an error response. Words already held on the OAM side
                 are still delivered, and no new ones arrive.
 ``rst_oam_n``   The OAM holding and output registers are cleared and
@@ -431,7 +438,9 @@ counts beats at the write side.
    group is unaligned, all slips and delays are zero and all egress streams
    carry gaps.
 #. Searching starts when all four are LOCKED, and again after any failed
-   attempt. Entering the search clears all slips and delays.
+   attempt. Entering the search clears all slips and delays. The search is on
+   in time for the frame start of the frame whose marker brought the last
+   interface to LOCKED.
 #. The controller waits for a frame start that follows at least 128 beats with
    no frame start from any interface. That beat ``t0`` opens a window of 127
    beats, ``t0`` to ``t0 + 126``.
@@ -540,10 +549,11 @@ The two words after a header are data, whatever bit 15 holds. Outside a
 packet, a word with bit 15 low is idle and a word with bit 15 high starts a
 packet.
 
-The node number of this block is 5. Each word leaves ``ring_out`` ten clk_ring
-cycles after it entered at ``ring_in``. A packet with another node
+The node number of this block is 5. A word sampled from ``ring_in`` at a
+clk_ring edge is on ``ring_out`` from the ninth edge after it, so that the next
+node samples it ten edges after this one did. A packet with another node
 number, or any response, passes unchanged. A request to node 5 leaves as its
-response in the same slot. The register access crosses to clk_core through a
+response in the same slot, with the request's node number and address. The register access crosses to clk_core through a
 handshake synchronizer and must be complete when the header leaves the node.
 The response is an error response when the access was not complete, when
 the clk_core logic is in reset, when the address is not in the register map,
