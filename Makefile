@@ -23,23 +23,12 @@ layouts:
 	$(MAKE) fxrx_intf-clock-report INTF_REPORT_STAGE=6_final
 	$(MAKE) fxrx-signoff-files
 
-# The whole sign-off: release 1.2's layouts are rebuilt, the ECO after it is
-# applied to them (eco/eco.mk), both levels' ECO configurations run, the
-# partition first, since the top's levels check reads its run, and then the
-# project's own checks of the ECO hierarchy. Each run writes its figures to
-# runs/signoff.csv, to be committed with the layouts' scripts. A level that
-# is not signed off does not stop the rest; the target fails at the end.
-.PHONY: signoff-base
+# The whole sign-off: both levels rebuilt, the partition's run first, since
+# the top's levels check reads it, then the project's own checks of the routed
+# hierarchy. Each run writes its figures to runs/signoff.csv, to be committed
+# with the layouts' scripts. A level that is not signed off does not stop the
+# rest; the target fails at the end.
 signoff: layouts
-	@status=0; \
-	$(MAKE) eco-layouts || status=1; \
-	signoff run signoff/fxrx_intf_eco.toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/fxrx_eco.toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) eco-checks-routed || status=1; \
-	exit $$status
-
-# Release 1.2 as signed off, without the ECO
-signoff-base: layouts
 	@status=0; \
 	signoff run signoff/fxrx_intf.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/fxrx.toml --record -j $(SIGNOFF_JOBS) || status=1; \
@@ -53,5 +42,3 @@ signoff-base: layouts
 -include scripts/checks.mk
 -include flow/handoff.mk
 -include scripts/integration.mk
--include eco/eco.mk
--include eco/bench.mk

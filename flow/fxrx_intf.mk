@@ -154,11 +154,23 @@ $(INTF_DIR)/5_route.def: $(INTF_STAMPS)/route
 	$(INTF_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call intf_save,5_route)
 
+# The flavour swap (flow/fxrx_intf/swap_vt.tcl) times the routed partition
+# in functional mode, as its views are written, between the fill and the
+# final report.
+INTF_SWAP_SETTINGS := SWAP_SETUP_MARGIN=15 SWAP_ROUNDS=4
+
 $(INTF_STAMPS)/final: FORCE | $(INTF_DIR)/5_route.def
-	@$(STAMP) $@ --files $(INTF_DIR)/5_route.odb $(INTF_DIR)/5_route.sdc flow/fxrx_intf/config.mk
+	@$(STAMP) $@ --files $(INTF_DIR)/5_route.odb $(INTF_DIR)/5_route.sdc flow/fxrx_intf/config.mk \
+	  flow/fxrx_intf/swap_vt.tcl $(INTF_SDC) --text "$(INTF_SWAP_SETTINGS)" "$(ASAP7_SS_LIBS) $(ASAP7_FF_LIBS)"
 
 $(INTF_DIR)/6_final.def: $(INTF_STAMPS)/final
-	$(INTF_FLOW) do-finish do-gds
+	$(INTF_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	DB_IN=$(INTF_DIR)/6_1_fill.odb DB_OUT=$(INTF_DIR)/6_1_fill.odb SDC=$(abspath $(INTF_SDC)) \
+	  SLOW_LIB_FILES="$(ASAP7_SS_LIBS)" FAST_LIB_FILES="$(ASAP7_FF_LIBS)" RC_SCRIPT=$(ASAP7_DIR)/setRC.tcl \
+	  RCX_RULES=$(ASAP7_DIR)/rcx_patterns.rules SWAP_REPORT=$(INTF_DIR)/reports/6_swap_vt.rpt $(INTF_SWAP_SETTINGS) \
+	  $(call pnr_script,flow/fxrx_intf/swap_vt.tcl,$(INTF_DIR)/logs/6_swap_vt.log)
+	@grep -E "FLW-112[24]" $(INTF_DIR)/logs/6_swap_vt.log
+	$(INTF_FLOW) do-6_report do-gds
 	$(call intf_save,6_final)
 
 $(INTF_DIR)/6_final.spef $(INTF_DIR)/6_final.gds: $(INTF_DIR)/6_final.def ;

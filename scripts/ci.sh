@@ -11,15 +11,15 @@ cd "$(dirname "$0")/.."
 # partition's placement and views and the top's synthesis and placement follow
 # one another on 4, and the top's early run takes 3, since its audits run one
 # at a time.
-# The ECO configuration's mutants borrow 8 of the top mutant step's threads:
-# they start with it and run inside its preparation (two processes for about
+# The partition's mutants borrow 8 of the top mutant step's threads: they
+# start with it and run inside its preparation (two processes for about
 # eleven minutes), and end before its mutant runs take all ten.
 # The function, model, equivalence and partition early steps take 1 each in
 # what is left. The long bench step takes 2 and builds the RTL bench and its
 # mutant side by side, one thread each, once the early runs leave room.
 CI_THREADS=${CI_THREADS:-15}
 MUTANT_JOBS=${MUTANT_JOBS:-10}
-ECO_MUTANT_JOBS=${ECO_MUTANT_JOBS:-8}
+PARTITION_MUTANT_JOBS=${PARTITION_MUTANT_JOBS:-8}
 FLOW_JOBS=${FLOW_JOBS:-4}
 EARLY_JOBS=${EARLY_JOBS:-3}
 CHECK_JOBS=${CHECK_JOBS:-1}
@@ -60,13 +60,11 @@ add() {
 
 add mutants-fxrx "$MUTANT_JOBS" "" \
     signoff_only signoff/fxrx.toml mutants "$LOG_DIR/mutants-fxrx" "$MUTANT_JOBS"
-# The ECO after release 1.2: the command's mutants of its patched copy, in
-# threads lent by mutants-fxrx while that prepares (see THREADS). Its copy is
-# made once, by a step of its own, since two steps read it.
-add eco-source 1 "" make eco-source
-add mutants-fxrx_intf_eco "$ECO_MUTANT_JOBS" "eco-source" \
-    signoff_only signoff/fxrx_intf_eco.toml mutants "$LOG_DIR/mutants-fxrx_intf_eco" "$ECO_MUTANT_JOBS"
-lender[mutants-fxrx_intf_eco]=mutants-fxrx
+# The partition's mutants, in threads lent by mutants-fxrx while that
+# prepares (see THREADS)
+add mutants-fxrx_intf "$PARTITION_MUTANT_JOBS" "" \
+    signoff_only signoff/fxrx_intf.toml mutants "$LOG_DIR/mutants-fxrx_intf" "$PARTITION_MUTANT_JOBS"
+lender[mutants-fxrx_intf]=mutants-fxrx
 
 # Partition flow through placement, with its constraint and floorplan checks
 add partition-place "$FLOW_JOBS" "" make ci-partition NUM_CORES="$FLOW_JOBS"
@@ -92,9 +90,6 @@ add function-fxrx "$CHECK_JOBS" "" \
     signoff_only signoff/fxrx.toml lock,design,bench,coverage "$LOG_DIR/function-fxrx" "$CHECK_JOBS"
 add function-fxrx_intf "$CHECK_JOBS" "" \
     signoff_only signoff/fxrx_intf.toml lock,design,bench "$LOG_DIR/function-fxrx_intf" "$CHECK_JOBS"
-# The ECO after release 1.2: its patched copy of the RTL, bench and model
-add function-fxrx_intf_eco "$CHECK_JOBS" "eco-source" \
-    signoff_only signoff/fxrx_intf_eco.toml lock,design,bench "$LOG_DIR/function-fxrx_intf_eco" "$CHECK_JOBS"
 add model 1 "" python3 -m pytest -q tests
 add bench-long "$LONG_BENCH_JOBS" "" make -j "$LONG_BENCH_JOBS" bench-long bench-mutant BENCH_THREADS=1
 

@@ -45,12 +45,24 @@
 # delay the functional path too. The stage fails if a top register still
 # misses capture hold after the change.
 #
+# In shift mode (scan_mode and scan_en at 1) the tester changes the
+# functional inputs from the mean clk_scan arrival on (min 0 ps in
+# constraints/fxrx.shift.sdc). The ring's registers sit behind the ring mux's
+# scan delay, which brings them to the clk_core registers' mean in a capture
+# cycle but leaves ring_in little hold into them while shifting (18.4 ps
+# missed at SS before this pass, record fxrx/21). Each top
+# register that an input of ECO_SHIFT_INPUTS reaches under ECO_SHIFT_HOLD_PS
+# of shift hold slack at SS, TT or FF gets delay cells in front of it, as for
+# capture hold, where its functional setup leaves room. The stage fails if
+# one still misses after the change.
+#
 # Environment: DB_IN, DB_OUT, SDC, LIB_FILES (slow corner), TYPICAL_LIB_FILES,
 # FAST_LIB_FILES, RC_SCRIPT, RCX_RULES, SLEW_LIMIT_PS, ECO_SLEW_MARGIN,
 # CLOCK_SLEW_LIMIT_PS, ECO_CLOCK_MARGIN, ECO_BUFFER, ECO_HOLD_MARGIN,
 # ECO_HOLD_SETUP_ROOM, ECO_HOLD_CELL, ECO_PORTS, ECO_PORT_HOLD_PS,
 # ECO_PORT_CELL_PS, ECO_PORT_CELL_SETUP_PS, ECO_CAPTURE_HOLD_PS,
-# ECO_CAPTURE_UNCERTAINTY, FILL_CELLS, WORK_DIR, NUM_CORES,
+# ECO_CAPTURE_UNCERTAINTY, ECO_SHIFT_INPUTS, ECO_SHIFT_HOLD_PS, FILL_CELLS,
+# WORK_DIR, NUM_CORES,
 # MIN_ROUTING_LAYER, MIN_CLK_ROUTING_LAYER, MAX_ROUTING_LAYER,
 # ROUTING_ADJUSTMENT.
 
@@ -238,6 +250,98 @@ proc capture_hold_worst {} {
   return [list $worst $where]
 }
 
+# SHIFT MODE
+# A clock on clk_scan's port with scan_mode and scan_en at 1, and the
+# functional inputs' shift budget against its mean arrival, as the shift
+# constraints give them. Only paths from those inputs are judged.
+proc shift_mode {on} {
+  set inputs [get_ports $::env(ECO_SHIFT_INPUTS)]
+  if {$on} {
+    create_clock -name shift_probe -period 10000 [get_ports clk_scan]
+    set_propagated_clock [get_clocks shift_probe]
+    set_clock_uncertainty -hold $::env(ECO_CAPTURE_UNCERTAINTY) [get_clocks shift_probe]
+    set_case_analysis 1 [get_ports scan_mode]
+    set_case_analysis 1 [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival shift_probe] -min 0 -add_delay $inputs
+  } else {
+    unset_input_delay -clock [get_clocks shift_probe] $inputs
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_mode]
+    delete_clock [get_clocks shift_probe]
+  }
+}
+
+# {slack corner endpoint} of each shift hold path from the inputs under AIM
+# ps at SS, TT or FF, the worst corner of each endpoint
+proc shift_misses {aim} {
+  set found [dict create]
+  foreach corner {slow typical fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -from [get_ports $::env(ECO_SHIFT_INPUTS)] \
+                    -to [get_clocks shift_probe] -group_path_count 100000 -endpoint_path_count 10 \
+                    -slack_max $aim] {
+      if {[get_full_name [get_property $path startpoint_clock]] ne "shift_probe"} {
+        continue
+      }
+      set name [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {![dict exists $found $name] || [lindex [dict get $found $name] 0] > $slack} {
+        dict set found $name [list $slack $corner]
+      }
+    }
+  }
+  set list {}
+  dict for {name entry} $found {
+    lappend list [list {*}$entry $name]
+  }
+  return [lsort -real -index 0 $list]
+}
+
+# {pin cells} for each top register under AIM ps of shift hold slack
+proc shift_hold {aim step room step_setup} {
+  shift_mode 1
+  set misses [shift_misses $aim]
+  shift_mode 0
+  set found {}
+  foreach entry $misses {
+    lassign $entry slack corner name
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0 || [get_property [get_cells -of_objects $pin] is_macro]} {
+      utl::warn FLW 917 [format "ECO: shift hold at %s is %.1f ps (%s), not on a top register; left alone." \
+        $name $slack $corner]
+      continue
+    }
+    set cells [expr {int(ceil(($aim - $slack) / $step))}]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -to $pin] 0] slack]
+    if {$setup eq "" || $setup < $room + $cells * $step_setup} {
+      utl::warn FLW 918 [format "ECO: shift hold at %s is %.1f ps and it has only %s ps of setup room." \
+        $name $slack $setup]
+      continue
+    }
+    lappend found [list $name $cells]
+  }
+  return $found
+}
+
+proc shift_hold_worst {} {
+  shift_mode 1
+  set worst 1e9
+  set where ""
+  foreach corner {slow typical fast} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -from [get_ports $::env(ECO_SHIFT_INPUTS)] \
+                    -to [get_clocks shift_probe] -group_path_count 100000 -endpoint_path_count 10 -slack_max 1e6] {
+      if {[get_full_name [get_property $path startpoint_clock]] ne "shift_probe"} {
+        continue
+      }
+      if {[get_property $path slack] < $worst} {
+        set worst [get_property $path slack]
+        set where "[get_full_name [get_property $path endpoint]] ($corner)"
+      }
+    }
+  }
+  shift_mode 0
+  return [list $worst $where]
+}
+
 # The pins whose slew is above the aim at a corner, from the report of
 # violators. The clock aim bounds clock paths, the data aim the rest.
 proc slew_violators {aim corner {clock_aim ""}} {
@@ -334,7 +438,17 @@ foreach entry $capture_pins {
 lassign [capture_hold_worst] capture_before capture_where
 utl::info FLW 912 [format "ECO: %d registers under %s ps of capture hold slack (worst %.1f ps at %s), %d delay cells." \
   [llength $capture_pins] $::env(ECO_CAPTURE_HOLD_PS) $capture_before $capture_where $capture_cells]
-if {[llength $nets] == 0 && [llength $hold_pins] == 0 && [llength $port_pins] == 0 && [llength $capture_pins] == 0} {
+set shift_pins [shift_hold $::env(ECO_SHIFT_HOLD_PS) $::env(ECO_PORT_CELL_PS) \
+  $::env(ECO_HOLD_SETUP_ROOM) $::env(ECO_PORT_CELL_SETUP_PS)]
+set shift_cells 0
+foreach entry $shift_pins {
+  incr shift_cells [lindex $entry 1]
+}
+lassign [shift_hold_worst] shift_before shift_where
+utl::info FLW 919 [format "ECO: %d registers under %s ps of shift hold slack from the inputs (worst %.1f ps at %s), %d delay cells." \
+  [llength $shift_pins] $::env(ECO_SHIFT_HOLD_PS) $shift_before $shift_where $shift_cells]
+if {[llength $nets] == 0 && [llength $hold_pins] == 0 && [llength $port_pins] == 0 && [llength $capture_pins] == 0
+    && [llength $shift_pins] == 0} {
   utl::info FLW 972 "ECO: nothing to change; the database is written unchanged."
   write_db $::env(DB_OUT)
   return
@@ -429,21 +543,23 @@ foreach entry $port_pins {
   }
 }
 
-# Delay cells in front of each register under its capture hold aim, beside
-# it, one after the other
-foreach entry $capture_pins {
-  lassign $entry pin_name cells
-  set box [[sta::sta_to_db_pin [get_pins $pin_name]] getBBox]
-  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $block_dbu}]
-  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $block_dbu}]
-  for {set cell 0} {$cell < $cells} {incr cell} {
-    set buffer [insert_buffer -load_pins [list $pin_name] -buffer_cell $::env(ECO_HOLD_CELL) \
-      -location [list $x $y] -buffer_name eco_capture_hold -net_name eco_capture_hold]
-    incr count
-    foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
-      set other [$iterm getNet]
-      if {$other != "NULL" && [lsearch -exact $touched [$other getName]] < 0} {
-        lappend touched [$other getName]
+# Delay cells in front of each register under its capture or shift hold aim,
+# beside it, one after the other
+foreach {entries prefix} [list $capture_pins eco_capture_hold $shift_pins eco_shift_hold] {
+  foreach entry $entries {
+    lassign $entry pin_name cells
+    set box [[sta::sta_to_db_pin [get_pins $pin_name]] getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $block_dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $block_dbu}]
+    for {set cell 0} {$cell < $cells} {incr cell} {
+      set buffer [insert_buffer -load_pins [list $pin_name] -buffer_cell $::env(ECO_HOLD_CELL) \
+        -location [list $x $y] -buffer_name $prefix -net_name $prefix]
+      incr count
+      foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+        set other [$iterm getNet]
+        if {$other != "NULL" && [lsearch -exact $touched [$other getName]] < 0} {
+          lappend touched [$other getName]
+        }
       }
     }
   }
@@ -533,6 +649,15 @@ utl::info FLW 913 [format "ECO: after the change, capture hold %.1f ps at worst,
   $capture_after $capture_where [llength $capture_left]]
 if {[llength $capture_left] > 0} {
   utl::error FLW 916 "ECO: top registers still miss capture hold after the change: [lrange $capture_left 0 4]"
+}
+lassign [shift_hold_worst] shift_after shift_where
+shift_mode 1
+set shift_left [shift_misses 0]
+shift_mode 0
+utl::info FLW 920 [format "ECO: after the change, shift hold from the inputs %.1f ps at worst, at %s; %d registers miss." \
+  $shift_after $shift_where [llength $shift_left]]
+if {[llength $shift_left] > 0} {
+  utl::error FLW 921 "ECO: registers still miss shift hold from the inputs after the change: [lrange $shift_left 0 4]"
 }
 if {$slack_after < $slack_before - 1.0 && $slack_after < 0} {
   report_checks -path_delay max -digits 1
