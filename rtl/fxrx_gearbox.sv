@@ -7,6 +7,7 @@ module fxrx_gearbox
   input  logic                   core_reset_n,
   input  logic                   div2_reset_n,
   input  logic                   scan_en,
+  input  logic                   scan_mode,        // read by the checks alone
   input  logic                   phase_div2,       // cycle ends on a clk_div2 edge
   input  logic                   slip,
   input  logic [BEAT_BITS-1:0]   beat_data,
@@ -130,7 +131,12 @@ module fxrx_gearbox
   // edges in a row. From a random start the reset retiming registers of both
   // levels hold random values for up to five edges, and a random low among
   // them is no reset: the checked registers still hold their start values.
-  // Nothing but the checks reads these registers, so synthesis removes them.
+  // A shift disarms the checks until the next such reset. Under scan_mode
+  // every clock mux passes clk_scan, so clk_core and clk_div2 are one clock,
+  // and when scan_mode falls the clk_div2 mux returns to the held divider,
+  // which rests high, and gives one edge while this block's retimed reset is
+  // still released. Nothing but the checks reads these registers, so
+  // synthesis removes them.
   logic [2:0] reset_edges = 3'd0;
   logic       checks_armed = 1'b0;
   always_ff @(posedge clk_core) begin
@@ -139,18 +145,20 @@ module fxrx_gearbox
     end else if (reset_edges != 3'd7) begin
       reset_edges <= reset_edges + 3'd1;
     end
-    if (reset_edges == 3'd7) begin
+    if (scan_mode) begin
+      checks_armed <= 1'b0;
+    end else if (reset_edges == 3'd7) begin
       checks_armed <= 1'b1;
     end
   end
 
   // The phase register leaves its reset on the same edge as this block, so the
   // first sample after release still holds the reset value.
-  phase_alternates : assert property (@(posedge clk_core) disable iff (!core_reset_n || !checks_armed) $past(core_reset_n) |-> phase_after_word != $past(phase_after_word));
+  phase_alternates : assert property (@(posedge clk_core) disable iff (!core_reset_n || !checks_armed || scan_mode) $past(core_reset_n) |-> phase_after_word != $past(phase_after_word));
 
   // The hold gate is closed at every clk_div2 edge, so beat A never changes on
   // an edge where the word register takes it. The constraints time that hold
   // check against the next clk_core edge.
-  beat_a_still_at_word_edge : assert property (@(posedge clk_div2) disable iff (!core_reset_n || !checks_armed) !phase_after_word);
+  beat_a_still_at_word_edge : assert property (@(posedge clk_div2) disable iff (!core_reset_n || !checks_armed || scan_mode) !phase_after_word);
 
 endmodule

@@ -227,6 +227,7 @@ module fxrx_intf
     .core_reset_n (core_reset_n),
     .div2_reset_n (div2_reset_n),
     .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
     .phase_div2   (phase_div2),
     .slip         (ctl_slip),
     .beat_data    (split_data),

@@ -90,10 +90,22 @@ module fxrx_lock
     end
   end
 
+  // LOCK OF THE COUNTED BEAT
+  // A hit leaves the correlator two edges after the ingress register took its
+  // current beat, so the lock flag of that beat follows it through two
+  // registers. A beat taken while the lock was low is never tested, even if
+  // the lock has risen by the time its hit arrives. The ingress flag is low in
+  // reset, so these registers need no reset of their own.
+  logic [1:0] counted_lock;
+
+  always_ff @(posedge clk_core) begin
+    counted_lock <= {counted_lock[0], fec_lock};
+  end
+
   // HIT TAKEN IN A HUNT
   logic take_hit;
 
-  assign take_hit = fec_lock && (state == HUNT) && (hunt_age == 2'd3) && beat_valid && any_hit;
+  assign take_hit = fec_lock && counted_lock[1] && (state == HUNT) && (hunt_age == 2'd3) && beat_valid && any_hit;
 
   // STATE MACHINE
   logic [1:0]                 state_next;

@@ -226,7 +226,9 @@ module fxrx_ring (
 
   // In reset the acknowledge follows the request and the response is an
   // error, so that an access started meanwhile is answered at once and a
-  // pending toggle is never served after release.
+  // pending toggle is never served after release. The response registers
+  // change only on an edge that flips the acknowledge, because clk_ring loads
+  // them on that toggle alone.
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       core_running <= 1'b0;
@@ -234,8 +236,10 @@ module fxrx_ring (
       access_busy <= 1'b0;
       reg_request <= 1'b0;
       reg_write <= 1'b0;
-      response_error <= 1'b1;
-      response_data <= '0;
+      if (request_seen != acknowledge_toggle) begin
+        response_error <= 1'b1;
+        response_data <= '0;
+      end
     end else begin
       core_running <= 1'b1;
       reg_request <= capture;
@@ -251,5 +255,24 @@ module fxrx_ring (
       end
     end
   end
+
+  // CHECKS
+  // Judged once clk_core has been in reset for seven edges in a row, so that
+  // a random start of the retiming registers is no reset. Nothing but the
+  // check reads these registers, so synthesis removes them.
+  logic [2:0] reset_edges = 3'd0;
+  logic       checks_armed = 1'b0;
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n) begin
+      reset_edges <= 3'd0;
+    end else if (reset_edges != 3'd7) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (reset_edges == 3'd7) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  response_moves_with_acknowledge : assert property (@(posedge clk_core) disable iff (!checks_armed) !$stable({response_error, response_data}) |-> $changed(acknowledge_toggle));
 
 endmodule

@@ -24,19 +24,21 @@ module fxrx_tb;
   logic rst_oam_n = 0;
   logic rst_ring_n = 0;
   longint cycle = 0;                                   // index of the next clk_core edge
+  bit clocks_held = 0;                                 // clk_core and clk_ring held low
+  bit scan_clock_on = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    forever #(period_ns / 2.0) clk_core = clocks_held ? 1'b0 : !clk_core;
   end
 
   // clk_ring starts off the clk_core grid and keeps no fixed phase to it
   initial begin
     #1.37;
-    forever #2.5 clk_ring = ~clk_ring;
+    forever #2.5 clk_ring = clocks_held ? 1'b0 : !clk_ring;
   end
 
-  initial forever #5.0 clk_scan = ~clk_scan;
+  initial forever #5.0 clk_scan = scan_clock_on ? !clk_scan : 1'b0;
 
   always @(posedge clk_core)
     cycle <= cycle + 1;
@@ -61,6 +63,8 @@ module fxrx_tb;
   logic oam_ready;
   logic [15:0] ring_in;
   logic [15:0] ring_out;
+  logic scan_mode = 0;
+  logic scan_en = 0;
   logic [7:0] scan_out;
 
   fxrx dut (
@@ -87,7 +91,7 @@ module fxrx_tb;
     .egr15_data(egr_data[15]), .egr15_valid(egr_valid[15]), .egr15_sof(egr_sof[15]),
     .clk_oam, .oam_valid, .oam_instance, .oam_data, .oam_ready,
     .ring_in, .ring_out,
-    .scan_mode(1'b0), .scan_en(1'b0), .scan_in(8'd0), .scan_out
+    .scan_mode, .scan_en, .scan_in(8'd0), .scan_out
   );
 
   // MODELS AROUND THE DESIGN
@@ -99,7 +103,11 @@ module fxrx_tb;
   end
 
   fxrx_tb_egress u_egress (.clk_core, .cycle, .egr_data, .egr_valid, .egr_sof);
-  fxrx_tb_oam u_oam (.clk_oam, .rst_oam_n, .oam_valid, .oam_instance, .oam_data, .oam_ready);
+  // The tester masks clk_oam while it shifts, so the OAM processor sees no edge then.
+  logic oam_processor_clock;
+  assign oam_processor_clock = clk_oam && !scan_mode;
+
+  fxrx_tb_oam u_oam (.clk_oam(oam_processor_clock), .rst_oam_n, .oam_valid, .oam_instance, .oam_data, .oam_ready);
   fxrx_tb_ring u_ring (.clk_ring, .rst_ring_n, .ring_in, .ring_out);
 
   // RUN CONTROL
@@ -1118,6 +1126,9 @@ module fxrx_tb;
     reg_expect(REG_INTF_COUNTS, '1, '0, "INTF_COUNTS after clear_counters");
     reg_expect(REG_CONTROL, '1, 32'h0000_0001, "CONTROL after clear_counters");
     expect_status("after clear_counters");
+
+    // a read answered just ahead of rst_core_n
+    ring_core_reset();
   endtask
 
   // Marker bit errors, spread over the compared symbols or gathered in one quarter of them.
@@ -1437,6 +1448,9 @@ module fxrx_tb;
       reg_expect(REG_INTF_COUNTS + 8'(p), 32'h0000_ffff, 32'd2, "fec_lock low twice in LOCKED, relock count");
     u_oam.enable = 1;
     u_egress.forbid_align = 0;
+
+    // fec_lock rising around a marker
+    lock_rise_marker();
   endtask
 
   task automatic test_resets();
@@ -1564,6 +1578,9 @@ module fxrx_tb;
     wait_frame_starts(1);
     expect_status("after rst_core_n");
     expect_oam(u_egress.aligned_edge - 400, cycle - 600, "after rst_core_n");
+
+    // scan shift from the aligned group
+    scan_shift();
   endtask
 
   // Every interface takes more than 255 OH beats with fec_err, a different number each, so that the count's
@@ -1953,11 +1970,281 @@ module fxrx_tb;
     errored_offset0();
   endtask
 
+  // GROUP ALIGNED WITH TRAFFIC
+  task automatic aligned_group(string what);
+    int skew [4];
+    int offsets [4];
+    bit late [4];
+    lock_config();
+    random_group(skew, offsets, 0);
+    distinct_skews(skew, 3);
+    late = '{0, 0, 0, 0};
+    bring_up(skew, offsets, late);
+    wait_aligned(12, what);
+  endtask
+
+  // FEC_LOCK RISING AT A MARKER
+  // Edge M samples the ingress beat C that follows P, the beat holding the first symbol of a marker. Each case
+  // holds fec_lock low on some edges near M and high from M - 40 on otherwise. Only a marker whose C was sampled
+  // with fec_lock high may be taken.
+  localparam int RISE_CASES = 6;
+
+  function automatic bit rise_lock(int kind, longint distance);
+    if (distance < -40)
+      return 0;
+    case (kind)
+      0: return distance > 0;
+      1: return distance < -6 || distance > 0;
+      2: return distance != 0;
+      3: return distance < 0 || distance > 3;
+      4: return distance != -1;
+      default: return distance != 1;
+    endcase
+  endfunction
+
+  function automatic string rise_name(int kind);
+    case (kind)
+      0: return "fec_lock low up to M";
+      1: return "fec_lock low at M-6 to M";
+      2: return "fec_lock low at M alone";
+      3: return "fec_lock low at M to M+3";
+      4: return "fec_lock low at M-1 alone";
+      default: return "fec_lock low at M+1 alone";
+    endcase
+  endfunction
+
+  function automatic int other_offset(int first, int second);
+    int value;
+    do
+      value = $urandom_range(39, 0);
+    while (value == first || value == second);
+    return value;
+  endfunction
+
+  // Each decoder sends a marker at offset marked[p] and then, from M + 1 on, a new stream at offsets[p] whose
+  // first marker comes about 600 edges later, as a decoder does that comes back on another stream.
+  task automatic lock_rise_marker();
+    int kind [4];
+    int marked [4];
+    int offsets [4];
+    int previous_offset [4];
+    longint sample_edge [4];
+    longint new_marker [4];
+    longint first;
+    longint latest;
+    longint seen_edge;
+    logic [7:0] expected;
+    logic [31:0] status [4];
+
+    reg_write(REG_CONTROL, 32'h0000_0001);
+    lock_config();
+    u_egress.allow_unalign = 1;
+    for (int round = 0; round < 2; round++) begin
+      read_status(status);
+      first = cycle + 300;
+      latest = 0;
+      for (int p = 0; p < 4; p++) begin
+        kind[p] = (p + 4 * round) % RISE_CASES;
+        previous_offset[p] = int'(status[p][7:2]);
+        marked[p] = other_offset(previous_offset[p], previous_offset[p]);
+        offsets[p] = other_offset(marked[p], previous_offset[p]);
+        sample_edge[p] = first + $urandom_range(60, 0);
+        latest = sample_edge[p] > latest ? sample_edge[p] : latest;
+        lock_level[p] = 0;
+        restart_rotation[p] = marked[p];
+        restart_marker_edge[p] = sample_edge[p] - 1;
+        restart_pending[p] = 1;
+      end
+
+      // fec_lock edge by edge, and the new stream from M + 1
+      for (longint e = first - 60; e <= latest + 4; e++) begin
+        wait_until(e);
+        for (int p = 0; p < 4; p++) begin
+          lock_level[p] = rise_lock(kind[p], e + 1 - sample_edge[p]);
+          if (e == sample_edge[p]) begin
+            new_marker[p] = latest + 600 + $urandom_range(100, 0);
+            restart_rotation[p] = offsets[p];
+            restart_marker_edge[p] = new_marker[p];
+            restart_pending[p] = 1;
+          end
+        end
+      end
+
+      // the marker at M
+      wait_until(latest + 150);
+      read_status(status);
+      for (int p = 0; p < 4; p++) begin
+        expected = kind[p] >= 4 ? {6'(marked[p]), 2'd1} : {6'(previous_offset[p]), 2'd0};
+        if (status[p][7:0] != expected)
+          error($sformatf("%s, marker at offset %0d: INTF_STATUS %0d reads %08h, state %0d at offset %0d expected",
+                          rise_name(kind[p]), marked[p], p, status[p], expected[1:0], expected[7:2]));
+      end
+
+      // first marker of the new stream
+      latest = 0;
+      for (int p = 0; p < 4; p++)
+        latest = new_marker[p] > latest ? new_marker[p] : latest;
+      wait_until(latest + 150);
+      read_status(status);
+      for (int p = 0; p < 4; p++) begin
+        expected = {6'(kind[p] >= 4 ? marked[p] : offsets[p]), 2'd1};
+        if (status[p][7:0] != expected)
+          error($sformatf("%s, new stream at offset %0d: INTF_STATUS %0d reads %08h, state %0d at offset %0d expected",
+                          rise_name(kind[p]), offsets[p], p, status[p], expected[1:0], expected[7:2]));
+      end
+
+      for (int p = 0; p < 4; p++)
+        wait_state(p, STATE_LOCKED, 4, seen_edge);
+      read_status(status);
+      for (int p = 0; p < 4; p++)
+        if (status[p][7:0] != {6'(offsets[p]), 2'd2})
+          error($sformatf("%s, new stream at offset %0d: INTF_STATUS %0d reads %08h once locked", rise_name(kind[p]),
+                          offsets[p], p, status[p]));
+    end
+    wait_aligned(4, "fec_lock rising at a marker");
+    u_egress.allow_unalign = 0;
+    wait_frame_starts(1);
+    expect_status("fec_lock rising at a marker");
+  endtask
+
+  // SCAN SHIFT
+  // When scan_mode falls the clk_div2 mux passes from clk_scan (low) to the held divider (high), an edge at which
+  // the partitions' retimed reset is still released from the shift. phase_after_word is high there after an even
+  // number of shift cycles, so each shift is run once with an even and once with an odd count.
+  int shift_cycles = 300;
+
+  // As the tester shifts: ingress valid low and every reset asserted, then scan_mode under reset, clk_core and
+  // clk_ring held low, scan_en high and clk_scan at 10 ns. Afterwards the block must come up as after power-up.
+  task automatic scan_shift();
+    u_ring.wait_idle();
+    u_egress.allow_unalign = 1;
+    for (int p = 0; p < 4; p++)
+      extra_gaps[p] = 1_000_000;
+    wait_edges(2);
+    off_edge();
+    rst_core_n = 0;
+    rst_oam_n = 0;
+    rst_ring_n = 0;
+    u_egress.gaps_from = cycle + 4;
+    wait_edges(40);
+    if (u_egress.aligned)
+      error("scan shift: group still aligned 40 edges into the resets");
+
+    // The egress model is off from here until the reset has reached the egress again, because the shift leaves
+    // the egress registers with whatever the functional logic clocked in.
+    u_egress.enable = 0;
+    clocks_held = 1;
+    #(period_ns + 5.0);
+    scan_mode = 1;
+    #1.0;
+    scan_en = 1;
+    #1.0;
+    scan_clock_on = 1;
+    $display("INFO %0.3f ns: scan shift of %0d clk_scan cycles", $realtime, shift_cycles);
+    repeat (shift_cycles) @(posedge clk_scan);
+    scan_clock_on = 0;
+    #6.0;
+    scan_en = 0;
+    #1.0;
+    scan_mode = 0;
+    // The reset synchronizers were held released during the shift, so the ring node takes the reset again now.
+    u_ring.reset_from = u_ring.ring_cycle;
+    #1.0;
+    clocks_held = 0;
+
+    // resets released as at power-up
+    wait_edges(20);
+    u_egress.enable = 1;
+    for (int p = 0; p < 4; p++)
+      extra_gaps[p] = 0;
+    rst_core_n = 1;
+    rst_oam_n = 1;
+    u_egress.gaps_from = -1;
+    #1.9;
+    rst_ring_n = 1;
+    wait_edges(12);
+    u_ring.wait_idle();
+    reg_expect(REG_SCRATCH, '1, '0, "SCRATCH after scan shift");
+    reg_expect(REG_CONTROL, '1, 32'h0000_0001, "CONTROL after scan shift");
+    reg_expect(REG_LOCK_CONFIG, '1, 32'h0000_0246, "LOCK_CONFIG after scan shift");
+    reg_expect(REG_GROUP_COUNTS, '1, '0, "GROUP_COUNTS after scan shift");
+    reg_expect(REG_OAM_LOST, '1, '0, "OAM_LOST after scan shift");
+    for (int p = 0; p < 4; p++)
+      reg_expect(REG_INTF_COUNTS + 8'(p), '1, '0, "INTF_COUNTS after scan shift");
+
+    aligned_group("after scan shift");
+    u_egress.allow_unalign = 0;
+    wait_frame_starts(1);
+    expect_status("after scan shift");
+    expect_oam(u_egress.aligned_edge - 400, cycle - 600, "after scan shift");
+  endtask
+
+  // RING ACCESS ACROSS RST_CORE_N
+  // A read of SCRATCH enters at a known ring slot, and rst_core_n is asserted at a later point, stepped by one clk_core
+  // period from the access start to past the header's exit. Some steps put the node's clk_core side in reset between
+  // the register file's answer and the clk_ring side's load of the result, which the node's check
+  // response_moves_with_acknowledge judges. Every read must be answered with the value or with an error response.
+  localparam int RESET_STEPS = 40;
+
+  task automatic ring_core_reset();
+    logic [31:0] pattern;
+    logic [31:0] value;
+    logic [2:0] op;
+    bit lost;
+    int id;
+    int answered;
+    int refused;
+    longint slot;
+
+    answered = 0;
+    refused = 0;
+    u_egress.allow_unalign = 1;
+    for (int step = 0; step < RESET_STEPS; step++) begin
+      pattern = $urandom | 32'h8000_0001;
+      reg_write(REG_SCRATCH, pattern);
+      u_ring.wait_idle();
+      slot = u_ring.ring_cycle + 4;
+      id = u_ring.post({1'b1, 3'b001, 4'(NODE), REG_SCRATCH}, '0, slot);
+      while (u_ring.ring_cycle < slot + 3)
+        @(posedge clk_ring);
+      #(period_ns * step);
+      rst_core_n = 0;
+      u_egress.gaps_from = cycle + 4;
+      u_ring.collect(id, op, value, lost);
+      if (lost || !(op == 3'b101 && value == pattern || op == 3'b111))
+        error($sformatf("read of SCRATCH with rst_core_n asserted %0.3f ns after its access start: operation %03b, value %08h%s, not %08h or an error response",
+                        period_ns * step, op, value, lost ? ", lost" : "", pattern));
+      if (op == 3'b101)
+        answered++;
+      else
+        refused++;
+      wait_edges(10);
+      off_edge();
+      rst_core_n = 1;
+      u_egress.gaps_from = -1;
+      wait_edges(20);
+    end
+    $display("INFO %0.3f ns: reads across rst_core_n: %0d answered with the value, %0d with an error response",
+             $realtime, answered, refused);
+    if (answered == 0 || refused == 0)
+      error($sformatf("reads across rst_core_n: %0d answered, %0d refused; the steps do not span the access", answered,
+                      refused));
+
+    reg_expect(REG_SCRATCH, '1, '0, "SCRATCH after rst_core_n");
+    reg_write(REG_SCRATCH, ~pattern);
+    reg_expect(REG_SCRATCH, '1, ~pattern, "SCRATCH written after rst_core_n");
+    aligned_group("after ring accesses across rst_core_n");
+    u_egress.allow_unalign = 0;
+    wait_frame_starts(1);
+    expect_status("after ring accesses across rst_core_n");
+  endtask
+
   initial begin : run
     string test;
     int unsigned seed_value;
     seed_value = 1;
     void'($value$plusargs("seed=%d", seed_value));
+    void'($value$plusargs("shift_cycles=%d", shift_cycles));
     void'($urandom(seed_value));
     if (!$value$plusargs("test=%s", test))
       test = "workload";
@@ -1998,6 +2285,14 @@ module fxrx_tb;
         errored_beats();
       end
       "errored_offset0": begin errored_random_start(); errored_offset0(); end
+      "lock_rise_marker": lock_rise_marker();
+      "shift_assertions": begin
+        aligned_group("scan shift");
+        scan_shift();
+        shift_cycles++;
+        scan_shift();
+      end
+      "ring_core_reset": begin aligned_group("ring access across rst_core_n"); ring_core_reset(); end
       default: error($sformatf("unknown test %s", test));
     endcase
     u_ring.wait_idle();
