@@ -87,3 +87,9 @@ checks/34-eco-routed-checks,both,own checks (ECO),7cc77e8 clean checkout,,,3.6,,
 release/04-release-bars,fxrx_intf,release bars (ECO),7cc77e8 clean checkout,36.0,0.0,2.8,,0,4303.3,22546,"signoff/fxrx_intf_eco.toml: SIGNOFF PASS under --release, 29 passed, record 20/20"
 release/04-release-bars,fxrx,release bars (ECO),7cc77e8 clean checkout,0.0,0.0,9.1,,0,7885.7,58606,"signoff/fxrx_eco.toml: SIGNOFF PASS under --release, 31 passed, record 20/20"
 checks/35-ci-time,both,ci,dab57e9,,,,,,,,"17 passed in 17 min 47 s (1067 s), clean clone, empty HOME, alone on the machine; ECO mutants in threads lent by the top's mutant step"
+fxrx_intf/15-view-min-period,fxrx_intf,flow trial,newflow working tree,37.4,0.0,1.5,,0,,22788,"top min_period -92.1 ps from the view; flavour swap stage added (21 cells)"
+fxrx/21-shift-input-hold,fxrx,flow trial,newflow working tree,0.0,0.0,10.2,,,,,"shift hold ring_in -18.4 ps SS; ECO stage shift pass, 3 delay cells, +11.7 ps after"
+checks/36-fault-bench,both,bench,c967335,,,,,,,,"3 new runs pass on mended RTL and fail on release 1.3 RTL; 12 of 12 sign-off runs pass"
+fxrx_intf/16-signoff-whole,fxrx_intf,sign-off whole,c967335,37.4,0.0,1.5,,0,4350.0,22788,"SIGNOFF PASS, 27 passed"
+fxrx/22-signoff-whole,fxrx,sign-off whole,c967335,0.0,0.0,10.2,,0,7656.6,19901,"SIGNOFF PASS, 29 passed"
+checks/37-routed-checks,both,own checks,c967335,,,-10.7,,,,,"flat hold clk_div2 -10.7 ps SS, -7.4 ps FF (439 endpoints); all other checks pass; not signed off"
