@@ -93,3 +93,4 @@ checks/36-fault-bench,both,bench,c967335,,,,,,,,"3 new runs pass on mended RTL a
 fxrx_intf/16-signoff-whole,fxrx_intf,sign-off whole,c967335,37.4,0.0,1.5,,0,4350.0,22788,"SIGNOFF PASS, 27 passed"
 fxrx/22-signoff-whole,fxrx,sign-off whole,c967335,0.0,0.0,10.2,,0,7656.6,19901,"SIGNOFF PASS, 29 passed"
 checks/37-routed-checks,both,own checks,c967335,,,-10.7,,,,,"flat hold clk_div2 -10.7 ps SS, -7.4 ps FF (439 endpoints); all other checks pass; not signed off"
+checks/38-ci-time,both,ci,c967335,,,,,,,,"15 passed in 27 min 34 s (1654 s), clean clone, empty environment; over the 20 min aim"
