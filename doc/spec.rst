@@ -685,6 +685,16 @@ Clock tree of the top
   inside a partition missed capture hold; a delay matched at SS came 9.8 ps
   late at FF, where the partitions' clk_core to clk_div2 word registers hold
   by a few ps (run checks/28).
+* The ECO stage on the routed top first sets the beat step again on extracted
+  wires: a partition whose beats come less than 20 ps after its words gets a
+  BUFx2 cell in front of its clk_core pin for each 35 ps lacking, rounded,
+  and the cell's flavour is swapped until the step is 25 +/- 2 ps at SS. The
+  global-route hook can take every delay buffer out of a partition's clk_core
+  chain, and on the layout of c967335 three partitions' beats came 1.8 to
+  5.5 ps after their words once extracted, where flat hold from beat A into
+  the word register missed by 10.7 ps at SS and 7.4 ps at FF (run
+  checks/37). The aim lies above the route hook's 23 ps for hold at FF,
+  where the steps are smaller than at SS in some partitions.
 * The ECO stage on the routed top fixes each endpoint with less than 4 ps of
   hold slack at SS or FF with one delay cell in front of it, where its setup
   slack at SS is at least 40 ps. Hold is repaired on estimates before that,

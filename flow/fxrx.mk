@@ -227,16 +227,24 @@ FXRX_ECO_FILL_CELLS := $(foreach vt,$(ASAP7_VTS),$(foreach cell,FILLERxp5 FILLER
 # BUFx2 at RVT adds 14 ps or more there (eco.tcl). Registers of a capture
 # cycle under scan_mode are held by 10 ps, with the capture constraints' 10 ps
 # of hold uncertainty, and registers behind the functional inputs by 5 ps in
-# shift mode (eco.tcl).
+# shift mode (eco.tcl). A partition whose beats come less than 20 ps after
+# its words on extracted wires gets BUFx2 cells at RVT in front of its
+# clk_core pin, one for each 35 ps lacking (one such cell moved a partition's
+# step by 33 to 35 ps at SS, trial ECO on the layout of c967335), for a step
+# of 25 +/- 2 ps at SS after flavour swaps, inside the specification's 20 to
+# 30 ps and above the route hook's aim of 23, for hold at FF (eco.tcl).
 FXRX_ECO_SETTINGS := SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN=10 ECO_BUFFER=BUFx4f_ASAP7_75t_L \
   CLOCK_SLEW_LIMIT_PS=60 ECO_CLOCK_MARGIN=5 \
   ECO_HOLD_MARGIN=4 ECO_HOLD_SETUP_ROOM=40 ECO_HOLD_CELL=BUFx2_ASAP7_75t_R \
   ECO_PORTS='egr*' ECO_PORT_HOLD_PS=55 ECO_PORT_CELL_PS=14 ECO_PORT_CELL_SETUP_PS=30 \
   ECO_CAPTURE_HOLD_PS=10 ECO_CAPTURE_UNCERTAINTY=10 \
-  ECO_SHIFT_INPUTS='ing* oam_ready ring_in*' ECO_SHIFT_HOLD_PS=5
+  ECO_SHIFT_INPUTS='ing* oam_ready ring_in*' ECO_SHIFT_HOLD_PS=5 \
+  ECO_BEAT_MIN=20 ECO_BEAT_MAX=30 ECO_BEAT_AIM=25 ECO_BEAT_TOLERANCE=2 \
+  ECO_BEAT_CELL=BUFx2_ASAP7_75t_R ECO_BEAT_CELL_PS=35
 
 $(FXRX_STAMPS)/eco: FORCE | $(FXRX_DIR)/5_3_routed.odb
-	@$(STAMP) $@ --files $(FXRX_DIR)/5_3_routed.odb $(FXRX_SDC) flow/fxrx/eco.tcl $(FXRX_INTF_LIB) \
+	@$(STAMP) $@ --files $(FXRX_DIR)/5_3_routed.odb $(FXRX_SDC) flow/fxrx/eco.tcl \
+	  flow/fxrx/clock_arrivals.tcl $(FXRX_INTF_CLOCK_REPORT) $(FXRX_INTF_LIB) \
 	  $(FXRX_INTF_TT_LIB) $(FXRX_INTF_FAST_LIB) --text "$(ASAP7_SS_LIBS) $(ASAP7_TT_LIBS)" "$(FXRX_ECO_FILL_CELLS)" "$(NUM_CORES)" \
 	  "$(FXRX_ECO_SETTINGS)"
 
@@ -250,8 +258,9 @@ $(FXRX_DIR)/5_route.def: $(FXRX_STAMPS)/eco
 	  $(FXRX_ECO_SETTINGS) \
 	  FILL_CELLS="$(FXRX_ECO_FILL_CELLS)" MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 \
 	  MAX_ROUTING_LAYER=M7 ROUTING_ADJUSTMENT=0.25 NUM_CORES=$(NUM_CORES) \
+	  FXRX_FLOW_DIR=$(FXRX_FLOW_DIR) FXRX_INTF_CLOCK_REPORT=$(FXRX_INTF_CLOCK_REPORT) \
 	  $(call pnr_script,flow/fxrx/eco.tcl,$(FXRX_DIR)/logs/5_4_eco.log)
-	@grep -E "FLW-09(65|67|71|74|77|79|80|82|86|87|90|92|1[2-9]|2[01])" $(FXRX_DIR)/logs/5_4_eco.log
+	@grep -E "FLW-09(65|67|71|74|77|79|80|82|86|87|90|92|1[2-9]|2[0-6])" $(FXRX_DIR)/logs/5_4_eco.log
 	$(call fxrx_save,5_route)
 
 $(FXRX_STAMPS)/final: FORCE | $(FXRX_DIR)/5_route.def

@@ -16,6 +16,9 @@
 #
 # Ingress port buffers take the SLVT flavour, for flat timing (below).
 #
+# Before the rest, the beat step of each partition is set on extracted wires
+# (BEAT STEP, below).
+#
 # The stage also mends hold on the extracted wires: an endpoint under
 # ECO_HOLD_MARGIN ps of hold slack at SS or FF gets one delay cell in front
 # of it, where its setup slack at SS is at least ECO_HOLD_SETUP_ROOM ps. The
@@ -61,7 +64,9 @@
 # CLOCK_SLEW_LIMIT_PS, ECO_CLOCK_MARGIN, ECO_BUFFER, ECO_HOLD_MARGIN,
 # ECO_HOLD_SETUP_ROOM, ECO_HOLD_CELL, ECO_PORTS, ECO_PORT_HOLD_PS,
 # ECO_PORT_CELL_PS, ECO_PORT_CELL_SETUP_PS, ECO_CAPTURE_HOLD_PS,
-# ECO_CAPTURE_UNCERTAINTY, ECO_SHIFT_INPUTS, ECO_SHIFT_HOLD_PS, FILL_CELLS,
+# ECO_CAPTURE_UNCERTAINTY, ECO_SHIFT_INPUTS, ECO_SHIFT_HOLD_PS, ECO_BEAT_MIN,
+# ECO_BEAT_MAX, ECO_BEAT_AIM, ECO_BEAT_TOLERANCE, ECO_BEAT_CELL,
+# ECO_BEAT_CELL_PS, FXRX_FLOW_DIR, FXRX_INTF_CLOCK_REPORT, FILL_CELLS,
 # WORK_DIR, NUM_CORES,
 # MIN_ROUTING_LAYER, MIN_CLK_ROUTING_LAYER, MAX_ROUTING_LAYER,
 # ROUTING_ADJUSTMENT.
@@ -385,6 +390,259 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 992 "ECO: $swapped ingress port buffers take the SLVT flavour."
 
+# The buffer goes 1.5 um outside the driver pin, on the side away from its
+# own cell or partition, and legalization moves it to the nearest free site.
+proc buffer_location {iterm} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set cell [[$iterm getInst] getBBox]
+  set step [expr {1.5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set sides [list [list [expr {$x - [$cell xMin]}] [expr {-$step}] 0] \
+    [list [expr {[$cell xMax] - $x}] $step 0] \
+    [list [expr {$y - [$cell yMin]}] 0 [expr {-$step}]] \
+    [list [expr {[$cell yMax] - $y}] 0 $step]]
+  lassign [lindex [lsort -real -index 0 $sides] 0] distance dx dy
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {($x + $dx) / $units}] [expr {($y + $dy) / $units}]]
+}
+
+# BEAT STEP ON EXTRACTED WIRES
+# The specification's arrival order puts each partition's clk_core beat
+# registers 20 to 30 ps after its clk_div2 word registers at SS, which the
+# partition's hold from beat A into the word register assumes. The tree hook
+# sets the step on estimates, the global-route hook again on global-route
+# parasitics, and the route hook by flavour swaps of the delay buffers on
+# extracted wires. On the layout of c967335 the global-route hook took every
+# delay buffer out of the clk_core chains of u_intf1 to u_intf3, and
+# extracted, their beats came only 1.8 to 5.5 ps after the words; flat hold
+# from beat A into the word register then missed by 10.7 ps at SS and 7.4 ps
+# at FF (record checks/37). Here, on extracted wires, a partition whose
+# beats come less than ECO_BEAT_MIN ps after its words gets delay cells
+# (ECO_BEAT_CELL) in front of its clk_core pin, as many as ECO_BEAT_CELL_PS
+# at SS calls for to reach ECO_BEAT_AIM; they are placed and routed alone,
+# the wires are extracted again, and the chain's flavours are swapped until
+# the step lies within ECO_BEAT_TOLERANCE of the aim. The pass repeats
+# at most three times, one cell a round for each ECO_BEAT_CELL_PS lacking,
+# rounded, so that a round does not overshoot by more than half a cell; it
+# fails if a step is still outside ECO_BEAT_MIN to ECO_BEAT_MAX, or if it
+# costs setup slack. Words and beats are the partition's own mean register
+# arrival (its clock report) added to the arrival at its pin; the steps at
+# FF are reported alongside.
+source $::env(FXRX_FLOW_DIR)/clock_arrivals.tcl
+set inside [::arrivals::partition_insertion $::env(FXRX_INTF_CLOCK_REPORT)]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fxrx_intf"} {
+    lappend partitions [$inst getName]
+  }
+}
+set partitions [lsort $partitions]
+
+# {word beat} of PARTITION at CORNER, each the pin arrival plus the
+# partition's own mean register latency
+proc beat_step {partition corner inside} {
+  set word [::arrivals::at_pin [get_pins $partition/clk_div2] $corner clk_div2]
+  set beat [::arrivals::at_pin [get_pins $partition/clk_core] $corner clk_core]
+  if {$word eq "" || $beat eq ""} {
+    utl::error FLW 922 "ECO: no clock arrival at the clock pins of $partition ($corner)."
+  }
+  return [list [expr {$word + [dict get $inside word $corner]}] [expr {$beat + [dict get $inside beat $corner]}]]
+}
+
+proc report_beat_steps {partitions inside label} {
+  set low 1e9
+  set high -1e9
+  foreach partition $partitions {
+    lassign [beat_step $partition slow $inside] word beat
+    lassign [beat_step $partition fast $inside] fast_word fast_beat
+    set step [expr {$beat - $word}]
+    set low [expr {min($low, $step)}]
+    set high [expr {max($high, $step)}]
+    utl::info FLW 923 [format "ECO: %s, %s: beats %.1f ps after the words at SS, %.1f ps at FF; %d delay cells at clk_core." \
+      $label $partition $step [expr {$fast_beat - $fast_word}] [llength [beat_chain $partition]]]
+  }
+  return [list $low $high]
+}
+
+# The delay cells in front of PARTITION's clk_core pin that this pass added,
+# nearest the pin first
+proc beat_chain {partition} {
+  set block [ord::get_db_block]
+  set net [[[$block findInst $partition] findITerm clk_core] getNet]
+  set chain {}
+  while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match "eco_beat*" [$driver getName]]} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# One threshold flavour slower (-1) or faster (+1); the footprint and pins
+# stay, so the routing stands.
+proc beat_flavour {inst direction} {
+  set flavours {R L SL}
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem flavour]} {
+    return 0
+  }
+  set index [expr {[lsearch $flavours $flavour] + $direction}]
+  if {$index < 0 || $index >= [llength $flavours]} {
+    return 0
+  }
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $stem[lindex $flavours $index]]
+  $inst setDoNotTouch 1
+  return 1
+}
+
+proc tune_beat {partition inside aim tolerance} {
+  for {set step 0} {$step < 12} {incr step} {
+    lassign [beat_step $partition slow $inside] word beat
+    set now [expr {$beat - $word}]
+    if {abs($now - $aim) <= $tolerance} {
+      return
+    }
+    set direction [expr {$now > $aim ? 1 : -1}]
+    set done 0
+    foreach inst [beat_chain $partition] {
+      if {[beat_flavour $inst $direction]} {
+        set done 1
+        break
+      }
+    }
+    if {!$done} {
+      return
+    }
+  }
+}
+
+# The nets of each new cell, for routing
+proc new_cell_nets {buffer touched} {
+  upvar $touched list
+  foreach iterm [[[ord::get_db_block] findInst [get_full_name $buffer]] getITerms] {
+    set other [$iterm getNet]
+    if {$other != "NULL" && ![$other isSpecial] && [lsearch -exact $list [$other getName]] < 0} {
+      lappend list [$other getName]
+    }
+  }
+}
+
+# Places the cells that are not in BEFORE, with every other cell locked,
+# and routes the nets of TOUCHED again.
+proc place_and_route {before touched work} {
+  set block [ord::get_db_block]
+  set added {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added $inst
+    } elseif {[$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $added {
+    utl::info FLW 975 "ECO: [$inst getName] at [$inst getLocation]"
+  }
+  foreach net_name $touched {
+    set net [$block findNet $net_name]
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $work/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    utl::error FLW 976 "ECO: the router left $violations violations."
+  }
+}
+
+proc instance_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+set beat_min $::env(ECO_BEAT_MIN)
+set beat_max $::env(ECO_BEAT_MAX)
+set beat_aim $::env(ECO_BEAT_AIM)
+set beat_tolerance $::env(ECO_BEAT_TOLERANCE)
+set routing_set 0
+extract $work/eco_beat_0.spef
+set beat_setup_before [sta::worst_slack_cmd max]
+report_beat_steps $partitions $inside "before the beat pass"
+for {set round 1} {$round <= 3} {incr round} {
+  # Swaps first, where the pass's own cells can move the step
+  foreach partition $partitions {
+    tune_beat $partition $inside $beat_aim $beat_tolerance
+  }
+  set short {}
+  foreach partition $partitions {
+    lassign [beat_step $partition slow $inside] word beat
+    set step [expr {$beat - $word}]
+    if {$step < $beat_min} {
+      lappend short [list $partition [expr {max(1, int(round(($beat_aim - $step) / $::env(ECO_BEAT_CELL_PS))))}]]
+    }
+  }
+  if {[llength $short] == 0} {
+    break
+  }
+  if {!$routing_set} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      $::env(ROUTING_ADJUSTMENT)
+    set routing_set 1
+  }
+  remove_fillers
+  global_route -start_incremental
+  set before [instance_names]
+  set touched {}
+  foreach entry $short {
+    lassign $entry partition cells
+    set pin [[$block findInst $partition] findITerm clk_core]
+    for {set cell 0} {$cell < $cells} {incr cell} {
+      set buffer [insert_buffer -load_pins [list $partition/clk_core] -buffer_cell $::env(ECO_BEAT_CELL) \
+        -location [buffer_location $pin] -buffer_name eco_beat -net_name eco_beat]
+      set inst [$block findInst [get_full_name $buffer]]
+      $inst setDoNotTouch 1
+      [[$inst findITerm Y] getNet] setSigType CLOCK
+      new_cell_nets $buffer touched
+    }
+    utl::info FLW 924 "ECO: round $round, $cells delay cells in front of $partition/clk_core."
+  }
+  place_and_route $before $touched $work
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  extract $work/eco_beat_$round.spef
+  report_beat_steps $partitions $inside "round $round, routed"
+}
+lassign [report_beat_steps $partitions $inside "after the beat pass"] beat_low beat_high
+if {$beat_low < $beat_min || $beat_high > $beat_max} {
+  utl::error FLW 925 [format "ECO: beats come %.1f to %.1f ps after the words, outside %s to %s ps." \
+    $beat_low $beat_high $beat_min $beat_max]
+}
+set beat_setup_after [sta::worst_slack_cmd max]
+utl::info FLW 926 [format "ECO: worst setup slack %.1f ps at SS before the beat pass, %.1f ps after." \
+  $beat_setup_before $beat_setup_after]
+if {$beat_setup_after < $beat_setup_before - 1.0 && $beat_setup_after < 0} {
+  report_checks -path_delay max -digits 1
+  utl::error FLW 927 "ECO: the beat pass costs setup slack."
+}
+
 # DRIVERS TO BUFFER
 extract $work/eco_before.spef
 set slack_before [sta::worst_slack_cmd max]
@@ -452,23 +710,6 @@ if {[llength $nets] == 0 && [llength $hold_pins] == 0 && [llength $port_pins] ==
   utl::info FLW 972 "ECO: nothing to change; the database is written unchanged."
   write_db $::env(DB_OUT)
   return
-}
-
-# The buffer goes 1.5 um outside the driver pin, on the side away from its
-# own cell or partition, and legalization moves it to the nearest free site.
-proc buffer_location {iterm} {
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set cell [[$iterm getInst] getBBox]
-  set step [expr {1.5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set sides [list [list [expr {$x - [$cell xMin]}] [expr {-$step}] 0] \
-    [list [expr {[$cell xMax] - $x}] $step 0] \
-    [list [expr {$y - [$cell yMin]}] 0 [expr {-$step}]] \
-    [list [expr {[$cell yMax] - $y}] 0 $step]]
-  lassign [lindex [lsort -real -index 0 $sides] 0] distance dx dy
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {($x + $dx) / $units}] [expr {($y + $dy) / $units}]]
 }
 
 remove_fillers
@@ -565,43 +806,10 @@ foreach {entries prefix} [list $capture_pins eco_capture_hold $shift_pins eco_sh
   }
 }
 
-set resized {}
 utl::info FLW 974 "ECO: $count buffers inserted; [llength $touched] nets to route again."
 
-# PLACEMENT OF THE NEW BUFFERS ALONE
-set added {}
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] || [lsearch -exact $resized [$inst getName]] >= 0} {
-    lappend added $inst
-  } elseif {[$inst getPlacementStatus] == "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach inst $added {
-  utl::info FLW 975 "ECO: [$inst getName] at [$inst getLocation]"
-}
-
-# ROUTING OF THE SPLIT NETS
-foreach net_name $touched {
-  set net [$block findNet $net_name]
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $work/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-  utl::error FLW 976 "ECO: the router left $violations violations."
-}
+# PLACEMENT OF THE NEW BUFFERS ALONE, ROUTING OF THE SPLIT NETS
+place_and_route $before $touched $work
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
