@@ -483,23 +483,20 @@ The SRAM abstract and Liberty come from the kit.
 Open items
 ----------
 
-* Both levels are signed off in release 1.2 (records fxrx_intf/13 and
-  fxrx/19), as in release 1.1. The two open items of release 1.0, the top's
-  IR check and the partition's rtl check, pass: the grid over the partitions
-  was strengthened where the IR check's current file put the drop (record
-  checks/23), and ``part_count`` is declared so that both tools name its
-  registers alike.
-* The flat hierarchy's margins (record checks/29): the worst hold at FF is
-  +3.6 ps, inside a partition (clk_div2), the worst ingress setup +15.1 ps at
-  SS, and the clk_core insertion delay 545.9 ps at SS, 49.1 ps under 595 ps.
-* The partitions' word registers follow the SRAMs by 27.3 to 31.0 ps at SS,
-  under the 40 to 55 ps that the arrival order plans (record checks/29). The
+* Both levels are signed off in release 1.4 (records fxrx_intf/16 and
+  fxrx/24), with every project check of the hierarchy passing (record
+  checks/39).
+* The flat hierarchy's margins (record checks/39): the worst hold at FF is
+  +3.2 ps, inside a partition (clk_div2, beat A to the word register), the
+  worst ingress setup +15.1 ps at SS, and the clk_core insertion delay
+  533.3 ps at SS, 61.7 ps under 595 ps.
+* The partitions' word registers follow the SRAMs by 15.9 to 19.5 ps at SS,
+  under the 40 to 55 ps that the arrival order plans (record fxrx/23). The
   crossings, skew and flat hold that the order serves are met. The cause and
   the trials are in record checks/28.
 * Capture cycles under ``scan_mode`` run on ``clk_scan`` and are no mode of
-  the sign-off. ``make capture-hold`` times them flat. On the release 1.2
-  layout every register of both levels holds, ``ring_out`` included (record
-  checks/29). Release 1.1's layout missed by 0.15 ps at FF inside
+  the sign-off. ``make capture-hold`` times them flat. On the release 1.4
+  layout every register of both levels holds (record checks/39). Release 1.1's layout missed by 0.15 ps at FF inside
   ``u_intf2`` (``u_ohx.taken_toggle`` on clk_div4 to ``u_ohx.taken_seen`` on
   clk_core), because under ``scan_mode`` the divided clocks lost the
   dividers' lead over the matched delay and reached the partitions 46 to

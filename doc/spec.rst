@@ -648,12 +648,12 @@ strips between SRAM rows.
 Insertion delay at SS is at most 595 ps on clk_core and 714 ps on the divided
 clocks, from the clock port to the register pins inside the partitions. We
 plan 120 ps in the generator, 200 ps in the top's tree to a partition pin and
-200 ps inside the partition. The release 1.2 layout reaches 545.9 ps on
-clk_core and 539.6 ps on the divided clocks at SS, and the clk_core tree
-spans 69.4 ps at SS and 51.8 ps at FF (run checks/29). The beats there
-follow the words by 23.3 to 27.6 ps, but the words follow the SRAMs by only
-27.3 to 31.0 ps, under the planned 40 to 55 ps; release 1.0 had 44.6 to
-46.3 ps (run checks/19). Trial layouts with the words inside their window
+200 ps inside the partition. The release 1.4 layout reaches 533.3 ps on
+clk_core and 517.4 ps on the divided clocks at SS, and the clk_core tree
+spans 55.2 ps at SS and 54.1 ps at FF (run checks/39). The beats there
+follow the words by 23.4 to 25.9 ps, but the words follow the SRAMs by only
+15.9 to 19.5 ps, under the planned 40 to 55 ps (run fxrx/23); release 1.0
+had 44.6 to 46.3 ps (run checks/19). Trial layouts with the words inside their window
 missed flat hold at FF inside the partitions and spanned up to 98 ps of
 clk_core (run checks/28).
 
