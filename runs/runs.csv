@@ -97,3 +97,4 @@ checks/38-ci-time,both,ci,c967335,,,,,,,,"15 passed in 27 min 34 s (1654 s), cle
 fxrx/23-beat-step-eco,fxrx,eco,99b9a84,0.0,0.0,10.2,,0,,,"beat pass: u_intf1-3 beats 1.8-5.5 -> 23.4-25.9 ps after words (SS); quick flat timing clk_div2 hold +9.0 SS, +3.2 FF"
 fxrx/24-signoff-whole,fxrx,sign-off whole,99b9a84,0.0,0.0,10.2,,0,7656.8,19901,"SIGNOFF PASS, 29 passed"
 checks/39-routed-checks,both,own checks,99b9a84,,,3.2,,,,,"all pass; flat hold clk_div2 +9.0 ps SS, +3.2 ps FF"
+fxrx_intf/17-signoff-whole,fxrx_intf,sign-off whole,ce18771,37.4,0.0,1.5,,0,4350.0,22788,"SIGNOFF PASS, 27 passed; figures equal to fxrx_intf/16"
