@@ -192,9 +192,12 @@ LOCKED    The locked offset is tested at each expected marker. A clean miss
           ``ing_fec_lock`` was low is never tested, even if its count leaves
           the correlator after the lock has risen. A fall of
           ``ing_fec_lock`` in VERIFY or LOCKED goes to HUNT at once, and a
-          fall in LOCKED counts as a relock. A hit or marker still in the
-          correlator when the fall is sampled is neither taken nor judged,
-          so VERIFY ends without LOCKED and no relock is counted.
+          fall in LOCKED counts as a relock. A marker still in the
+          correlator when the fall is sampled is not judged, so VERIFY ends
+          without LOCKED and no relock is counted. In HUNT a hit is taken
+          when ``ing_fec_lock`` is high at the edge that samples its ``C``
+          and at the second edge after it, whatever it is at the edge
+          between.
 ========  ====================================================================
 
 The state is coded 0 HUNT, 1 VERIFY, 2 LOCKED in ``sts_state``. With
