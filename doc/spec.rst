@@ -177,7 +177,13 @@ state     behaviour
 HUNT      The current group is tested in each valid cycle. The first hit
           sets ``r`` and the frame beat counter and enters VERIFY. After 6,656
           valid beats without a hit the next group is taken, wrapping from
-          ``G - 1`` to 0. HUNT starts at group 0.
+          ``G - 1`` to 0. HUNT starts at group 0. Outside HUNT the
+          correlator loads only around the expected markers, so a hunt that
+          follows VERIFY or LOCKED takes no hit until it has reloaded. A hunt
+          that starts at a missed marker does not test the frame beats whose
+          ``C`` is sampled at the three edges after the marker's ``C``. One
+          that starts at a fall of ``ing_fec_lock`` does not test the frame
+          beat whose ``C`` is sampled at the edge after the fall.
 VERIFY    The locked offset is tested at each expected marker, 6,656 valid
           beats apart. After ``verify_frames`` hits in a row (2 after
           reset) the state is LOCKED. A clean miss returns to HUNT at group
@@ -195,8 +201,8 @@ LOCKED    The locked offset is tested at each expected marker. A clean miss
           fall in LOCKED counts as a relock. A marker still in the
           correlator when the fall is sampled is not judged, so VERIFY ends
           without LOCKED and no relock is counted. In HUNT a hit is taken
-          when ``ing_fec_lock`` is high at the edge that samples its ``C``
-          and at the second edge after it, whatever it is at the edge
+          only when ``ing_fec_lock`` is high at the edge that samples its
+          ``C`` and at the second edge after it, whatever it is at the edge
           between.
 ========  ====================================================================
 

@@ -200,6 +200,8 @@ def run_interface(ingress, config):
     verified = 0
     misses = 0
     beat = -1
+    # last cycle of the hold at the start of a hunt that follows VERIFY or LOCKED
+    hold_until = -1
 
     for cycle in range(cycles):
         if ingress.valid[cycle]:
@@ -211,6 +213,7 @@ def run_interface(ingress, config):
                 trace.relocks += 1
             if state != HUNT:
                 trace.member_events.append((cycle, None))
+                hold_until = cycle + 1
             state = HUNT
             group = 0
             hunt_beats = 0
@@ -224,7 +227,7 @@ def run_interface(ingress, config):
 
         # hunt
         if state == HUNT:
-            found = first_hit[group][beat - 1]
+            found = first_hit[group][beat - 1] if cycle > hold_until else -1
             if found >= 0:
                 offset = int(found)
                 frame_beat = 0
@@ -266,6 +269,7 @@ def run_interface(ingress, config):
                     group = 0
                     hunt_beats = 0
                     frame_beat = -1
+                    hold_until = cycle + 3
 
         trace.state[cycle] = state
         if state == HUNT:

@@ -1196,6 +1196,94 @@ module fxrx_tb;
       lock_level[p] = 1;
   endtask
 
+  // HUNT AFTER VERIFY
+  // A hunt that starts at a missed marker skips the frame beats whose C is sampled at the three edges after the
+  // marker's, and one that starts at a one-edge fall of fec_lock skips the frame beat whose C is sampled at the
+  // edge after the fall. Each interface gets its moved marker at another edge around that window.
+  task automatic hunt_hold(int threshold);
+    int offsets [4];
+    int moved [4];
+    int step [4];
+    int shift;
+    longint first;
+    longint marker [4];
+    longint latest;
+    longint fall;
+    logic [31:0] status [4];
+
+    reg_write(REG_LOCK_CONFIG, lock_setting(threshold, 4, 2));
+    u_egress.allow_unalign = 1;
+    u_oam.enable = 0;
+    for (int round = 0; round < 2; round++) begin
+      first = cycle + 300;
+      for (int p = 0; p < 4; p++) begin
+        offsets[p] = $urandom_range(39, 0);
+        marker[p] = first + $urandom_range(100, 0);
+      end
+      restart_all(offsets, marker);
+      wait_until(first + 100 + 150);
+      for (int p = 0; p < 4; p++)
+        reg_expect(REG_INTF_STATUS + 8'(p), 32'h0000_00ff, {24'd0, 6'(offsets[p]), 2'd1},
+                   "hunt after VERIFY, first marker, state and offset");
+
+      // round 0: the marker moves 1 to 4 beats past the expected one, so that marker misses
+      // round 1: fec_lock falls for one edge and the moved marker's C comes 1 edge before to 2 edges after it
+      shift = $urandom_range(3, 0);
+      fall = cycle + 400;
+      latest = 0;
+      for (int p = 0; p < 4; p++) begin
+        moved[p] = other_offset(offsets[p], offsets[p]);
+        restart_rotation[p] = moved[p];
+        if (round == 0) begin
+          step[p] = 1 + (p + shift) % 4;
+          restart_marker_edge[p] = marker[p] + FRAME_BEATS + step[p];
+        end else begin
+          step[p] = (p + shift) % 4 - 1;
+          restart_marker_edge[p] = fall + step[p] - 1;
+        end
+        restart_pending[p] = 1;
+        latest = restart_marker_edge[p] > latest ? restart_marker_edge[p] : latest;
+      end
+      if (round == 1) begin
+        wait_until(fall - 1);
+        for (int p = 0; p < 4; p++)
+          lock_level[p] = 0;
+        wait_until(fall);
+        for (int p = 0; p < 4; p++)
+          lock_level[p] = 1;
+      end
+
+      wait_until(latest + 150);
+      read_status(status);
+      for (int p = 0; p < 4; p++) begin
+        bit taken;
+        string what;
+        string expected;
+        if (round == 0) begin
+          taken = step[p] > 3;
+          what = $sformatf("marker moved by %0d beats", step[p]);
+        end else begin
+          taken = step[p] > 1;
+          if (step[p] < 0)
+            what = $sformatf("fec_lock low at edge F alone, moved marker's C at F - %0d", -step[p]);
+          else
+            what = $sformatf("fec_lock low at edge F alone, moved marker's C at F + %0d", step[p]);
+        end
+        if (taken)
+          expected = "VERIFY at the moved offset";
+        else
+          expected = "HUNT at the old offset";
+        if (status[p][7:0] != (taken ? {6'(moved[p]), 2'd1} : {6'(offsets[p]), 2'd0}))
+          error($sformatf("%s: INTF_STATUS %0d reads %08h, %s expected", what, p, status[p], expected));
+      end
+      wait_until(latest + FRAME_BEATS + 150);
+      for (int p = 0; p < 4; p++)
+        reg_expect(REG_INTF_STATUS + 8'(p), 32'h0000_00ff, {24'd0, 6'(moved[p]), 2'd1},
+                   "hunt after VERIFY, next moved marker, state and offset");
+    end
+    u_oam.enable = 1;
+  endtask
+
   task automatic test_offsets();
     int offsets [4];
     int order [4][40];
@@ -1448,6 +1536,8 @@ module fxrx_tb;
       reg_expect(REG_INTF_COUNTS + 8'(p), 32'h0000_ffff, 32'd2, "fec_lock low twice in LOCKED, relock count");
     u_oam.enable = 1;
     u_egress.forbid_align = 0;
+
+    hunt_hold(threshold);
 
     // fec_lock rising around a marker
     lock_rise_marker();

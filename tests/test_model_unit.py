@@ -122,6 +122,52 @@ def test_errored_hit_clears_the_count():
     assert trace.relocks == 1
 
 
+# HUNT AFTER VERIFY
+def marker_copy_case(frames=4):
+    # interface 0 at offset 0, every beat valid, its symbols as one row per valid beat
+    case = make_case(frames=frames)
+    ingress, _ = fm.build_ingress(case)
+    valid_cycles = np.flatnonzero(ingress[0].valid)
+    symbols = ingress[0].data[valid_cycles].reshape(-1).copy()
+    return case, ingress, valid_cycles, symbols
+
+
+def place_marker(ingress, valid_cycles, symbols, source, target):
+    # the marker pattern of symbol source copied to symbol target
+    symbols[target:target + fm.PATTERN_SYMBOLS] = symbols[source:source + fm.PATTERN_SYMBOLS]
+    ingress[0].data[valid_cycles] = symbols.reshape(-1, fm.BEAT_SYMBOLS)
+
+
+@pytest.mark.parametrize("step", [1, 2, 3, 4])
+def test_hunt_after_a_miss_skips_three_beats(step):
+    case, ingress, valid_cycles, symbols = marker_copy_case()
+    marker = (case["base_beats"] + case["interfaces"][0]["skew"] + FRAME) * fm.BEAT_SYMBOLS
+    pattern = symbols[marker:marker + fm.PATTERN_SYMBOLS].copy()
+    symbols[marker:marker + fm.PATTERN_SYMBOLS] ^= (1 << fm.SYMBOL_BITS) - 1
+    symbols[marker + step * fm.BEAT_SYMBOLS + 7:marker + step * fm.BEAT_SYMBOLS + 7 + fm.PATTERN_SYMBOLS] = pattern
+    ingress[0].data[valid_cycles] = symbols.reshape(-1, fm.BEAT_SYMBOLS)
+    trace = fm.run_interface(ingress[0], fm.LockConfig())
+    if step > 3:
+        assert trace.offsets[1] == (frame_beat_cycle(case, ingress, 0, 1, step + 1), 7)
+    else:
+        assert trace.offsets[1] == (frame_beat_cycle(case, ingress, 0, 2, 1), 0)
+
+
+@pytest.mark.parametrize("step", [-1, 0, 1, 2])
+def test_hunt_after_a_fall_skips_one_beat(step):
+    case, ingress, valid_cycles, symbols = marker_copy_case()
+    fall = frame_beat_cycle(case, ingress, 0, 1, 3000)
+    ingress[0].fec_lock[fall] = False
+    marker = (case["base_beats"] + case["interfaces"][0]["skew"]) * fm.BEAT_SYMBOLS
+    c_beat = int(np.searchsorted(valid_cycles, fall + step))
+    place_marker(ingress, valid_cycles, symbols, marker, (c_beat - 1) * fm.BEAT_SYMBOLS + 7)
+    trace = fm.run_interface(ingress[0], fm.LockConfig())
+    if step > 1:
+        assert trace.offsets[1] == (fall + step, 7)
+    else:
+        assert trace.offsets[1] == (frame_beat_cycle(case, ingress, 0, 2, 1), 0)
+
+
 # WINDOW RULE
 def deskew_events(starts, lock_cycles, frames=3, origin=1000):
     cycles = origin + frames * FRAME
