@@ -485,7 +485,8 @@ Open items
 
 * Both levels are signed off in release 1.4 (records fxrx_intf/16 and
   fxrx/24), with every project check of the hierarchy passing (record
-  checks/39).
+  checks/39). A rebuild from a clean checkout gave the same figures, and
+  both levels pass the release bars (record release/05).
 * The flat hierarchy's margins (record checks/39): the worst hold at FF is
   +3.2 ps, inside a partition (clk_div2, beat A to the word register), the
   worst ingress setup +15.1 ps at SS, and the clk_core insertion delay

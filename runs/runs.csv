@@ -98,3 +98,9 @@ fxrx/23-beat-step-eco,fxrx,eco,99b9a84,0.0,0.0,10.2,,0,,,"beat pass: u_intf1-3 b
 fxrx/24-signoff-whole,fxrx,sign-off whole,99b9a84,0.0,0.0,10.2,,0,7656.8,19901,"SIGNOFF PASS, 29 passed"
 checks/39-routed-checks,both,own checks,99b9a84,,,3.2,,,,,"all pass; flat hold clk_div2 +9.0 ps SS, +3.2 ps FF"
 fxrx_intf/17-signoff-whole,fxrx_intf,sign-off whole,ce18771,37.4,0.0,1.5,,0,4350.0,22788,"SIGNOFF PASS, 27 passed; figures equal to fxrx_intf/16"
+checks/40-hunt-hold,fxrx_intf,bench,30586e0,,,,,,,,"bench hunt_hold (offsets run) passes on the RTL, fails on mutant 109 with 3 errors; model holds the first cycles of a hunt after VERIFY or LOCKED"
+release/05-release-bars,fxrx_intf,make signoff clean checkout,7b6f203,37.4,0.0,1.5,,0,4350.0,22788,"SIGNOFF PASS, 27 passed; figures equal to fxrx_intf/16"
+release/05-release-bars,fxrx,make signoff clean checkout,7b6f203,0.0,0.0,10.2,,0,7656.8,19901,"SIGNOFF PASS, 29 passed; checks-routed all pass with the figures of checks/39"
+release/05-release-bars,fxrx_intf,release bars,30586e0,37.4,0.0,1.5,,0,4350.0,22788,"SIGNOFF PASS, 28 passed, record 20 of 20; one mutant survivor (16)"
+release/05-release-bars,fxrx,release bars,30586e0,0.0,0.0,10.2,,0,7656.8,19901,"SIGNOFF PASS, 30 passed, record 20 of 20"
+checks/41-ci-time,both,ci,30586e0,,,,,,,,"15 passed in 16 min 22 s (982 s), clean clone, empty environment, new machine; under the 20 min aim"
