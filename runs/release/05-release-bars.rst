@@ -73,10 +73,13 @@ top's survivors are those of the run at 7b6f203: 5, 7, 23 and 106, argued
 equivalent in checks/12, and 4, which only ``make bench-mutant`` catches
 (checks/18).
 
+``make handoff`` ran on the rebuild after the release bars, 23:29 to 23:31,
+and wrote the GDS, LEF, Liberty, netlist, SPEF and SDC views of both levels
+without an error.
+
 Not run
 -------
 
 * The final DEFs were not compared byte for byte with those of records
   fxrx_intf/16 and fxrx/24, whose build is not on this machine. The
   comparison rests on the recorded figures above.
-* ``make handoff`` did not run on this rebuild.
