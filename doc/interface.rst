@@ -147,7 +147,10 @@ address  name           kind  reset         fields
 =======  =============  ====  ============  ==============================================================
 
 ``searching`` is high while all four interfaces are LOCKED, deskew is enabled
-and the group is not aligned. ``skew_error`` and ``member_error`` describe the
+and the group is not aligned. When the top sees an interface leave LOCKED,
+``searching`` is low at once, and ``aligned``, the slips and the delays follow
+one clk_core edge later, so one read can show ``searching`` low with the old
+slips and delays. ``skew_error`` and ``member_error`` describe the
 last failed attempt and clear when the group aligns. Every write of CONTROL
 sets ``deskew_enable`` from bit 0. A write that clears the counters or
 restarts the search must therefore carry bit 0 as it should stay.

@@ -275,8 +275,8 @@ frame beat 3. At offset 0 a frame beat is built from ``P`` alone and takes the
 ``fec_err`` of ``P``. A beat whose ``fec_err`` is set is not captured. Its
 words are not forwarded and the member number is not updated from it, and the
 OH error counter counts one. A captured beat of instance 0 sets ``sts_member``
-and ``sts_member_valid``. ``sts_member_valid`` is cleared when the lock
-machine leaves LOCKED, and ``sts_member`` keeps its last value.
+and ``sts_member_valid``. ``sts_member_valid`` is cleared one clk_core
+edge after ``sts_state`` leaves LOCKED, and ``sts_member`` keeps its last value.
 
 Captured words cross to clk_div4 and are offered on the overhead port
 (``oh_valid``, ``oh_instance``, ``oh_data``) in instance order 0 to 3. A word
