@@ -202,13 +202,19 @@ def run_interface(ingress, config):
     beat = -1
     # last cycle of the hold at the start of a hunt that follows VERIFY or LOCKED
     hold_until = -1
+    # A count leaves the correlator two edges after its C was sampled. The
+    # model decides at C, so it looks ahead at the lock flag of those edges;
+    # after the last cycle the lock stays high.
+    lock = np.append(ingress.fec_lock, [True, True])
+    # a one-edge fall sampled between a hunt hit's C and the edge that takes it
+    fall_before_hit = -1
 
     for cycle in range(cycles):
         if ingress.valid[cycle]:
             beat += 1
 
         # decoder not locked
-        if not ingress.fec_lock[cycle]:
+        if not lock[cycle] and cycle != fall_before_hit:
             if state == LOCKED:
                 trace.relocks += 1
             if state != HUNT:
@@ -227,8 +233,12 @@ def run_interface(ingress, config):
 
         # hunt
         if state == HUNT:
-            found = first_hit[group][beat - 1] if cycle > hold_until else -1
+            # a hit is taken only if the lock is high at C and two edges later
+            found = first_hit[group][beat - 1] if cycle > hold_until and lock[cycle + 2] else -1
             if found >= 0:
+                # a fall in between comes while the machine still hunts
+                if not lock[cycle + 1]:
+                    fall_before_hit = cycle + 1
                 offset = int(found)
                 frame_beat = 0
                 verified = 0
@@ -243,7 +253,8 @@ def run_interface(ingress, config):
         # expected marker
         else:
             frame_beat = (frame_beat + 1) % FRAME_BEATS
-            if frame_beat == 0:
+            # a marker still in the correlator when a fall is sampled is not judged
+            if frame_beat == 0 and lock[cycle + 1] and lock[cycle + 2]:
                 marker = hits[beat - 1, offset]
                 # A miss in a frame beat with fec_err leaves the state and the counts as they are.
                 errored_miss = not marker and (errors[beat - 1] or (offset != 0 and errors[beat]))
@@ -510,6 +521,13 @@ def build_ingress(case, extra_frames=0):
                 instance[k, OH_BEAT, :] = oh_beat(word, setup["member"], f)
             stream.append(instance.transpose(1, 2, 0).reshape(-1))
         symbols = np.concatenate(stream)[:valid_beats * BEAT_SYMBOLS]
+        # a copy of the marker pattern whose C is the valid beat "after" beats
+        # after the C of a frame's marker, at rotation offset "offset"
+        for copy in case.get("marker_copies", []):
+            if copy["interface"] == p:
+                c_beat = base + skew + copy["frame"] * FRAME_BEATS + 1 + copy["after"]
+                start = (c_beat - 1) * BEAT_SYMBOLS + copy["offset"]
+                symbols[start:start + PATTERN_SYMBOLS] = pattern_symbols()
         for miss in case.get("marker_misses", []):
             if miss["interface"] == p:
                 start = prefix + miss["frame"] * FRAME_BEATS * BEAT_SYMBOLS
@@ -519,6 +537,11 @@ def build_ingress(case, extra_frames=0):
         data[valid_cycles] = symbols.reshape(valid_beats, BEAT_SYMBOLS)
         fec_lock = np.zeros(cycles, dtype=bool)
         fec_lock[setup.get("lock_cycle", lead):] = True
+        # a fall of the lock, counted in cycles from the C of a frame's marker
+        for fall in case.get("lock_falls", []):
+            if fall["interface"] == p:
+                c = valid_cycles[base + skew + fall["frame"] * FRAME_BEATS + 1] + fall["after"]
+                fec_lock[c:c + fall.get("edges", 1)] = False
         fec_err = np.zeros(cycles, dtype=bool)
         for error in case.get("errors", []):
             if error["interface"] == p:

@@ -104,3 +104,4 @@ release/05-release-bars,fxrx,make signoff clean checkout,7b6f203,0.0,0.0,10.2,,0
 release/05-release-bars,fxrx_intf,release bars,30586e0,37.4,0.0,1.5,,0,4350.0,22788,"SIGNOFF PASS, 28 passed, record 20 of 20; one mutant survivor (16)"
 release/05-release-bars,fxrx,release bars,30586e0,0.0,0.0,10.2,,0,7656.8,19901,"SIGNOFF PASS, 30 passed, record 20 of 20"
 checks/41-ci-time,both,ci,30586e0,,,,,,,,"15 passed in 16 min 22 s (982 s), clean clone, empty environment, new machine; under the 20 min aim"
+checks/42-model-lock-falls,fxrx,model harness,"RTL of a9451ea, model and tests of the commit that adds this row",,,,,,,,"unit tests 31 passed (5 of 6 new fail on the previous model); harness 10 passed in 84 s: five cases at CORR_OFFSETS 40 and 10, hits taken, locks and relocks equal the model's"

@@ -23,41 +23,67 @@ CELL_MODELS = [FLOW_HOME / "platforms" / "asap7" / "verilog" / "stdcell" / f"asa
                for name in ("SEQ_RVT_TT_220101", "INVBUF_RVT_TT_201020", "AO_RVT_TT_201020")]
 
 
-def rtl_sources():
+def rtl_sources(intf_source):
     sources = sorted((ROOT / "rtl").glob("*.sv"))
     packages = [path for path in sources if path.name.endswith("_pkg.sv")]
     macros = sorted((ROOT / "rtl" / "macros").glob("*.sv"))
-    return packages + [path for path in sources if path not in packages] + macros
+    others = [intf_source if path.name == "fxrx_intf.sv" else path for path in sources if path not in packages]
+    return packages + others + macros
+
+
+CORR_DEFAULT = re.compile(r"(parameter\s+int\s+CORR_OFFSETS\s*=\s*)(\d+)")
 
 
 def corr_offsets():
-    text = (ROOT / "rtl" / "fxrx_intf.sv").read_text()
-    found = re.search(r"CORR_OFFSETS\s*=\s*(\d+)", text)
+    found = CORR_DEFAULT.search((ROOT / "rtl" / "fxrx_intf.sv").read_text())
     assert found, "CORR_OFFSETS default not found in fxrx_intf"
-    return int(found.group(1))
+    return int(found.group(2))
 
 
-@pytest.fixture(scope="module")
-def simulator():
+# The design's CORR_OFFSETS, and the fewest offsets a cycle that the RTL
+# allows, whose four groups the design's setting never hunts through.
+CORR_SETTINGS = sorted({corr_offsets(), 10})
+
+
+def build_simulator(corr):
+    """The harness on the RTL, with fxrx_intf's CORR_OFFSETS default set to corr."""
     assert shutil.which("verilator"), "verilator is not installed"
     for name in ("fxrx.sv", "fxrx_intf.sv", "macros/fakeram7_64x256.sv"):
         assert (ROOT / "rtl" / name).is_file(), f"rtl/{name} is missing"
     for path in CELL_MODELS:
         assert path.is_file(), f"kit cell model {path} is missing"
-    BUILD.mkdir(parents=True, exist_ok=True)
+    build = BUILD / f"corr{corr}"
+    build.mkdir(parents=True, exist_ok=True)
+    intf_source = ROOT / "rtl" / "fxrx_intf.sv"
+    if corr != corr_offsets():
+        text, count = CORR_DEFAULT.subn(rf"\g<1>{corr}", intf_source.read_text())
+        assert count == 1, "CORR_OFFSETS default not found in fxrx_intf"
+        intf_source = build / "fxrx_intf.sv"
+        intf_source.write_text(text)
     command = [
         "verilator", "--binary", "--timing", "-j", str(THREADS), "--timescale", "1ns/1ps",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD",
         "-Wno-SPECIFYIGN", "-Wno-ZERODLY",
         "--top-module", "fxrx_harness", "-I" + str(ROOT / "rtl"),
-        "--Mdir", str(BUILD / "obj"), "-o", "fxrx_harness",
+        "--Mdir", str(build / "obj"), "-o", "fxrx_harness",
         "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1",
-        *map(str, rtl_sources()), *map(str, CELL_MODELS), str(HARNESS),
+        *map(str, rtl_sources(intf_source)), *map(str, CELL_MODELS), str(HARNESS),
     ]
-    build = subprocess.run(command, cwd=BUILD, capture_output=True, text=True, timeout=900)
-    (BUILD / "verilator.log").write_text(build.stdout + build.stderr)
-    assert build.returncode == 0, f"verilator failed, see {BUILD / 'verilator.log'}"
-    return BUILD / "obj" / "fxrx_harness"
+    run = subprocess.run(command, cwd=build, capture_output=True, text=True, timeout=900)
+    (build / "verilator.log").write_text(run.stdout + run.stderr)
+    assert run.returncode == 0, f"verilator failed, see {build / 'verilator.log'}"
+    return build / "obj" / "fxrx_harness"
+
+
+@pytest.fixture(scope="module")
+def simulators():
+    built = {}
+
+    def get(corr):
+        if corr not in built:
+            built[corr] = build_simulator(corr)
+        return built[corr]
+    return get
 
 
 # FILES
@@ -100,7 +126,39 @@ def read_oam(path):
     return words
 
 
+def read_status(path):
+    rows = [line.split() for line in path.read_text().splitlines()]
+    states = np.array([[int(row[0], 16) >> (2 * p) & 3 for p in range(fm.INTERFACES)] for row in rows],
+                      dtype=np.int8)
+    relocks = [int(word, 16) for word in rows[-1][1:1 + fm.INTERFACES]]
+    # row n holds what edge n - 1 left, as in the egress dump
+    return states[1:], relocks
+
+
 # CHECKS
+# The model decides a hit or a marker at the cycle that samples its C. The
+# RTL's state register shows the decision STATE_LATENCY rows later in the dump.
+STATE_LATENCY = 3
+
+
+def compare_lock(name, result, states, relocks):
+    notes = []
+    for p, trace in enumerate(result.interfaces):
+        rtl = states[:, p]
+        changes = np.flatnonzero(rtl[1:] != rtl[:-1]) + 1
+        entries = {state: [int(c) for c in changes if rtl[c] == state and rtl[c - 1] != state]
+                   for state in (fm.VERIFY, fm.LOCKED)}
+        model = {fm.VERIFY: [c + STATE_LATENCY for c, _ in trace.offsets],
+                 fm.LOCKED: [c + STATE_LATENCY for c in trace.lock_cycles]}
+        for state, label in ((fm.VERIFY, "hits taken"), (fm.LOCKED, "locks")):
+            assert entries[state] == model[state], (
+                f"{name}: interface {p} {label} at rtl rows {entries[state]}, model {model[state]}")
+        assert relocks[p] == trace.relocks, f"{name}: interface {p} relocks rtl {relocks[p]} model {trace.relocks}"
+        notes.append(f"interface {p}: {len(entries[fm.VERIFY])} hits taken, {len(entries[fm.LOCKED])} locks "
+                     f"and {relocks[p]} relocks as the model")
+    return notes
+
+
 def compare_egress(name, ingress, result, valid, sof, data):
     cycles = len(ingress[0].valid)
     valid, sof, data = valid[:cycles], sof[:cycles], data[:cycles]
@@ -183,28 +241,39 @@ def compare_oam(name, result, words):
     return notes
 
 
+@pytest.mark.parametrize("corr", CORR_SETTINGS, ids=[f"corr{corr}" for corr in CORR_SETTINGS])
 @pytest.mark.parametrize("path", CASES, ids=[path.stem for path in CASES])
-def test_rtl_against_model(simulator, path):
+def test_rtl_against_model(simulators, path, corr):
     case = json.loads(path.read_text())
     name = case["name"]
-    groups = math.ceil(fm.OFFSETS / corr_offsets())
+    simulator = simulators(corr)
+    groups = math.ceil(fm.OFFSETS / corr)
+    # With more groups a hunt takes up to groups - 1 more frames, so the events
+    # that a case places after the lock move by as many frames. A case whose
+    # offsets all lie in group 0 keeps its events in place ("group_shift").
+    for key in case.get("group_shift", ["errors", "marker_misses"]):
+        for event in case.get(key, []):
+            event["frame"] += groups - 1
     ingress, _ = fm.build_ingress(case, extra_frames=groups - 1)
-    config = fm.LockConfig(corr_offsets=corr_offsets())
+    config = fm.LockConfig(corr_offsets=corr)
     result = fm.run(ingress, config)
     cycles = len(ingress[0].valid)
 
-    work = BUILD / name
+    work = BUILD / f"corr{corr}" / name
     work.mkdir(parents=True, exist_ok=True)
     write_stimulus(work / "stimulus.hex", ingress)
     run = subprocess.run(
         [str(simulator), f"+stimulus={work / 'stimulus.hex'}", f"+cycles={cycles}",
-         f"+egress={work / 'egress.hex'}", f"+oam={work / 'oam.txt'}"],
+         f"+egress={work / 'egress.hex'}", f"+oam={work / 'oam.txt'}", f"+status={work / 'status.txt'}"],
         cwd=work, capture_output=True, text=True, timeout=600)
     (work / "simulation.log").write_text(run.stdout + run.stderr)
     assert run.returncode == 0, f"{name}: simulation failed, see {work / 'simulation.log'}"
 
+    states, relocks = read_status(work / "status.txt")
+    notes = compare_lock(name, result, states, relocks)
+    (work / "compare.txt").write_text("\n".join(notes) + "\n")
     valid, sof, data = read_egress(work / "egress.hex")
-    notes = compare_egress(name, ingress, result, valid, sof, data)
+    notes += compare_egress(name, ingress, result, valid, sof, data)
     (work / "compare.txt").write_text("\n".join(notes) + "\n")
     notes += compare_oam(name, result, read_oam(work / "oam.txt"))
     (work / "compare.txt").write_text("\n".join(notes) + "\n")

@@ -291,3 +291,42 @@ def test_overhead_words_and_errors():
         assert [(k, w) for _, k, w, _ in trace.oh_words] == words
         assert trace.oh_errors == len(dropped)
         assert fm.member_at(trace, len(ingress[p].valid) - 1) == case["interfaces"][p]["member"]
+
+
+# FALL OF THE LOCK NEAR A COUNT
+# The count of a C leaves the correlator two edges after C was sampled.
+def fall_run(frame, after, edges=1):
+    case = make_case(frames=8, lock_falls=[{"interface": 0, "frame": frame, "after": after, "edges": edges}])
+    ingress, _ = fm.build_ingress(case)
+    return case, ingress, fm.run_interface(ingress[0], fm.LockConfig())
+
+
+@pytest.mark.parametrize("after,edges", [(1, 1), (1, 2), (2, 1)])
+def test_fall_after_the_verifying_marker(after, edges):
+    # the marker of frame 2 would end VERIFY; it is not judged, and no relock is counted
+    case, ingress, trace = fall_run(2, after, edges)
+    assert trace.relocks == 0
+    assert trace.offsets[1] == (frame_beat_cycle(case, ingress, 0, 3, 1), 0)
+    assert trace.lock_cycles == [frame_beat_cycle(case, ingress, 0, 5, 1)]
+
+
+def test_fall_three_edges_after_the_verifying_marker():
+    # the marker is judged before the fall, which then counts as a relock
+    case, ingress, trace = fall_run(2, 3)
+    assert trace.lock_cycles[0] == frame_beat_cycle(case, ingress, 0, 2, 1)
+    assert trace.relocks == 1
+
+
+def test_one_edge_fall_after_a_hunt_hit():
+    # the hit is taken two edges after its C, when the lock is high again
+    case, ingress, trace = fall_run(0, 1)
+    assert trace.offsets == [(frame_beat_cycle(case, ingress, 0, 0, 1), 0)]
+    assert trace.lock_cycles == [frame_beat_cycle(case, ingress, 0, 2, 1)]
+    assert trace.relocks == 0
+
+
+def test_fall_two_edges_after_a_hunt_hit():
+    # the lock is low when the count leaves the correlator, so the hit is not taken
+    case, ingress, trace = fall_run(0, 2)
+    assert trace.offsets == [(frame_beat_cycle(case, ingress, 0, 1, 1), 0)]
+    assert trace.lock_cycles == [frame_beat_cycle(case, ingress, 0, 3, 1)]

@@ -1,4 +1,5 @@
-// Replays ingress stimulus from a file into fxrx and dumps the egress and OAM ports.
+// Replays ingress stimulus from a file into fxrx and dumps the egress and OAM
+// ports, and, with +status, the four lock states and relock counts.
 `timescale 1ps/1ps
 
 module fxrx_harness;
@@ -123,9 +124,11 @@ module fxrx_harness;
   int cycles;
   int egress_file;
   int oam_file;
+  int status_file;
   string stimulus_path;
   string egress_path;
   string oam_path;
+  string status_path;
   logic [1599:0] egress_word;
 
   initial begin
@@ -142,6 +145,10 @@ module fxrx_harness;
     $readmemh(stimulus_path, stimulus, 0, 4 * cycles - 1);
     egress_file = $fopen(egress_path, "w");
     oam_file = $fopen(oam_path, "w");
+    status_file = 0;
+    if ($value$plusargs("status=%s", status_path)) begin
+      status_file = $fopen(status_path, "w");
+    end
 
     repeat (8) @(negedge clk_core);
     rst_core_n = 1'b1;
@@ -157,6 +164,10 @@ module fxrx_harness;
         egress_word[100*s +: 100] = egr_data[s];
       end
       $fwrite(egress_file, "%h %h %h\n", egr_valid, egr_sof, egress_word);
+      if (status_file != 0) begin
+        $fwrite(status_file, "%h %h %h %h %h\n", u_fxrx.intf_state, u_fxrx.relock_count[0],
+                u_fxrx.relock_count[1], u_fxrx.relock_count[2], u_fxrx.relock_count[3]);
+      end
       for (int p = 0; p < 4; p++) begin
         if (n < cycles) begin
           {ing_fec_err[p], ing_fec_lock[p], ing_valid[p], ing_data[p]} = stimulus[4*n+p][402:0];
@@ -168,6 +179,9 @@ module fxrx_harness;
 
     $fclose(egress_file);
     $fclose(oam_file);
+    if (status_file != 0) begin
+      $fclose(status_file);
+    end
     $finish;
   end
 
