@@ -89,18 +89,26 @@ export FXRX_LEAF_WINDOW       = 6
 # worst clk_div4 to clk_core path by about 37.
 export FXRX_SCAN_DIVIDED_EARLY = 10
 # On global-route parasitics both steps are set again (global_route_post.tcl),
-# aimed so that they land in their windows once extracted: extraction put the
-# SRAMs 63 to 70 ps earlier than the global-route estimate, the partitions'
-# word registers 22 ps earlier and their beat registers 34 ps earlier, and
-# the word step came out 6 to 20 ps apart between partitions, so it is aimed
-# at the middle of its window. After detailed routing, each step is set on extracted
+# aimed so that they land in their windows once extracted. Under the grid of
+# release 1.0, extraction put the SRAMs 63 to 70 ps earlier than the
+# global-route estimate, the partitions' word registers 22 ps earlier and
+# their beat registers 34 ps earlier, and the word step was aimed at 12 ps.
+# Under the denser M7 and M8 of release 1.1 it put the SRAMs 36 ps earlier
+# and the words 24 ps earlier, so the word step grew by 12.5 ps alone (7.1 ps
+# in a trial of 9f99b03). The divided clocks' chains keep their last buffer
+# there (global_route_post.tcl). The aim of 20 ps is one that this buffer
+# meets at global route, so that no chain gains a second; extracted, after
+# the route hook's swaps, the words came 42.3 to 45.8 ps after the SRAMs
+# (record fxrx/25). At an aim of 32 ps every chain gained a second buffer
+# and the words came 60.1 to 65.2 ps after the SRAMs (trial build of
+# 7b4033a). After detailed routing, each step is set on extracted
 # wires by threshold flavour swaps of the delay buffers (route_post.tcl), to
 # an aim in the lower part of its window, since the partitions' clk_core
 # registers are the last clk_core sinks of all and set the insertion delay.
 # The beat step is held to 21 to 25 ps there: at 24 +/- 3 ps, u_intf3's beats
 # came 27.0 ps after its words and its latest register 591.0 ps after the
 # clk_core port at SS (limit 595).
-export FXRX_ROUTED_WORD_STEP = 12
+export FXRX_ROUTED_WORD_STEP = 20
 export FXRX_ROUTED_BEAT_STEP = 34
 export FXRX_WORD_AIM         = 45
 export FXRX_BEAT_AIM         = 23

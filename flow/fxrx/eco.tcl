@@ -65,7 +65,7 @@
 # ECO_HOLD_SETUP_ROOM, ECO_HOLD_CELL, ECO_PORTS, ECO_PORT_HOLD_PS,
 # ECO_PORT_CELL_PS, ECO_PORT_CELL_SETUP_PS, ECO_CAPTURE_HOLD_PS,
 # ECO_CAPTURE_UNCERTAINTY, ECO_SHIFT_INPUTS, ECO_SHIFT_HOLD_PS, ECO_BEAT_MIN,
-# ECO_BEAT_MAX, ECO_BEAT_AIM, ECO_BEAT_TOLERANCE, ECO_BEAT_CELL,
+# ECO_BEAT_MAX, ECO_BEAT_AIM, ECO_BEAT_TOLERANCE, ECO_BEAT_FF_MIN, ECO_BEAT_CELL,
 # ECO_BEAT_CELL_PS, FXRX_FLOW_DIR, FXRX_INTF_CLOCK_REPORT, FILL_CELLS,
 # WORK_DIR, NUM_CORES,
 # MIN_ROUTING_LAYER, MIN_CLK_ROUTING_LAYER, MAX_ROUTING_LAYER,
@@ -421,12 +421,18 @@ proc buffer_location {iterm} {
 # beats come less than ECO_BEAT_MIN ps after its words gets delay cells
 # (ECO_BEAT_CELL) in front of its clk_core pin, as many as ECO_BEAT_CELL_PS
 # at SS calls for to reach ECO_BEAT_AIM; they are placed and routed alone,
-# the wires are extracted again, and the chain's flavours are swapped until
-# the step lies within ECO_BEAT_TOLERANCE of the aim. The pass repeats
+# the wires are extracted again. The flavours of all delay cells in front
+# of the pin (tune_beat) are then set so that the step lies within
+# ECO_BEAT_TOLERANCE of the aim at SS and is at least ECO_BEAT_FF_MIN at FF,
+# where the partition's hold from beat A into the word register binds: with
+# words 60 to 65 ps after the SRAMs on a trial build of 7b4033a, u_intf3's
+# beats came 20.8 ps after its words at SS but 12.5 ps at FF, and that path
+# missed flat hold at FF by 10.5 ps. A partition gets a cell when even the
+# slowest flavours leave its step short at either corner. The pass repeats
 # at most three times, one cell a round for each ECO_BEAT_CELL_PS lacking,
 # rounded, so that a round does not overshoot by more than half a cell; it
-# fails if a step is still outside ECO_BEAT_MIN to ECO_BEAT_MAX, or if it
-# costs setup slack. Words and beats are the partition's own mean register
+# fails if a step is still outside ECO_BEAT_MIN to ECO_BEAT_MAX at SS or
+# under ECO_BEAT_FF_MIN at FF, or if it costs setup slack. Words and beats are the partition's own mean register
 # arrival (its clock report) added to the arrival at its pin; the steps at
 # FF are reported alongside.
 source $::env(FXRX_FLOW_DIR)/clock_arrivals.tcl
@@ -453,16 +459,19 @@ proc beat_step {partition corner inside} {
 proc report_beat_steps {partitions inside label} {
   set low 1e9
   set high -1e9
+  set fast_low 1e9
   foreach partition $partitions {
     lassign [beat_step $partition slow $inside] word beat
     lassign [beat_step $partition fast $inside] fast_word fast_beat
     set step [expr {$beat - $word}]
     set low [expr {min($low, $step)}]
     set high [expr {max($high, $step)}]
-    utl::info FLW 923 [format "ECO: %s, %s: beats %.1f ps after the words at SS, %.1f ps at FF; %d delay cells at clk_core." \
-      $label $partition $step [expr {$fast_beat - $fast_word}] [llength [beat_chain $partition]]]
+    set fast_low [expr {min($fast_low, $fast_beat - $fast_word)}]
+    set cells [beat_delay_cells $partition]
+    utl::info FLW 923 [format "ECO: %s, %s: beats %.1f ps after the words at SS, %.1f ps at FF; %d delay cells at clk_core (%s)." \
+      $label $partition $step [expr {$fast_beat - $fast_word}] [llength [beat_chain $partition]] [join [beat_flavours $cells] ,]]
   }
-  return [list $low $high]
+  return [list $low $high $fast_low]
 }
 
 # The delay cells in front of PARTITION's clk_core pin that this pass added,
@@ -482,42 +491,118 @@ proc beat_chain {partition} {
   return $chain
 }
 
-# One threshold flavour slower (-1) or faster (+1); the footprint and pins
-# stay, so the routing stands.
-proc beat_flavour {inst direction} {
-  set flavours {R L SL}
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem flavour]} {
-    return 0
+# The delay cells in front of PARTITION's clk_core pin, the route hook's and
+# this pass's, nearest the pin first
+proc beat_delay_cells {partition} {
+  set block [ord::get_db_block]
+  set net [[[$block findInst $partition] findITerm clk_core] getNet]
+  set chain {}
+  while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match "eco_beat*" [$driver getName]] && ![string match "*_delay*" [$driver getName]]} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
   }
-  set index [expr {[lsearch $flavours $flavour] + $direction}]
-  if {$index < 0 || $index >= [llength $flavours]} {
-    return 0
-  }
-  $inst setDoNotTouch 0
-  $inst swapMaster [[ord::get_db] findMaster $stem[lindex $flavours $index]]
-  $inst setDoNotTouch 1
-  return 1
+  return $chain
 }
 
-proc tune_beat {partition inside aim tolerance} {
-  for {set step 0} {$step < 12} {incr step} {
+# Threshold flavour of a delay cell: the footprint and pins stay, so the
+# routing stands.
+proc beat_set_flavour {inst flavour} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem now]} {
+    return
+  }
+  if {$now eq $flavour} {
+    return
+  }
+  set touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $stem$flavour]
+  $inst setDoNotTouch $touch
+}
+
+proc beat_flavours {cells} {
+  set flavours {}
+  foreach inst $cells {
+    regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour
+    lappend flavours $flavour
+  }
+  return $flavours
+}
+
+# Every setting of the flavours of the partition's clk_core delay cells is
+# timed at SS and FF, since the step at FF does not follow the step at SS:
+# the same SS step came with 12.5 to 29.3 ps at FF, by the flavours of the
+# two chains. A setting is fit when the SS step lies within TOLERANCE of AIM
+# and the FF step is at least FF_MIN; of the fit settings the one nearest the
+# aim at SS is taken, and the larger FF step breaks a tie. Without a fit
+# setting, the one that least misses is taken (the FF shortfall and the SS
+# distance beyond the tolerance, added). Returns 1 when the setting is fit.
+proc tune_beat {partition inside aim tolerance ff_min} {
+  set cells [beat_delay_cells $partition]
+  if {[llength $cells] == 0} {
+    return 0
+  }
+  set best ""
+  set best_key {}
+  set count [expr {int(pow(3, [llength $cells]))}]
+  for {set code 0} {$code < $count} {incr code} {
+    set setting {}
+    set rest $code
+    foreach inst $cells {
+      lappend setting [lindex {R L SL} [expr {$rest % 3}]]
+      set rest [expr {$rest / 3}]
+    }
+    foreach inst $cells flavour $setting {
+      beat_set_flavour $inst $flavour
+    }
     lassign [beat_step $partition slow $inside] word beat
-    set now [expr {$beat - $word}]
-    if {abs($now - $aim) <= $tolerance} {
-      return
-    }
-    set direction [expr {$now > $aim ? 1 : -1}]
-    set done 0
-    foreach inst [beat_chain $partition] {
-      if {[beat_flavour $inst $direction]} {
-        set done 1
-        break
-      }
-    }
-    if {!$done} {
-      return
+    lassign [beat_step $partition fast $inside] fast_word fast_beat
+    set ss [expr {$beat - $word}]
+    set ff [expr {$fast_beat - $fast_word}]
+    set miss [expr {max(0.0, $ff_min - $ff) + max(0.0, abs($ss - $aim) - $tolerance)}]
+    set key [list [expr {$miss > 0 ? 1 : 0}] $miss [expr {abs($ss - $aim)}] [expr {-$ff}]]
+    if {$best eq "" || [beat_key_less $key $best_key]} {
+      set best $setting
+      set best_key $key
     }
   }
+  foreach inst $cells flavour $best {
+    beat_set_flavour $inst $flavour
+  }
+  return [expr {[lindex $best_key 0] == 0}]
+}
+
+# Lexicographic order of two keys of numbers
+proc beat_key_less {a b} {
+  foreach x $a y $b {
+    if {$x < $y - 1e-6} {
+      return 1
+    }
+    if {$x > $y + 1e-6} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# Whether even the slowest setting of PARTITION's clk_core delay cells leaves
+# its beats short of BEAT_MIN at SS or of FF_MIN at FF, so that it needs
+# another cell
+proc beat_short {partition inside beat_min ff_min} {
+  set cells [beat_delay_cells $partition]
+  set kept [beat_flavours $cells]
+  foreach inst $cells {
+    beat_set_flavour $inst R
+  }
+  lassign [beat_step $partition slow $inside] word beat
+  lassign [beat_step $partition fast $inside] fast_word fast_beat
+  foreach inst $cells flavour $kept {
+    beat_set_flavour $inst $flavour
+  }
+  return [expr {$beat - $word < $beat_min || $fast_beat - $fast_word < $ff_min}]
 }
 
 # The nets of each new cell, for routing
@@ -580,20 +665,19 @@ set beat_min $::env(ECO_BEAT_MIN)
 set beat_max $::env(ECO_BEAT_MAX)
 set beat_aim $::env(ECO_BEAT_AIM)
 set beat_tolerance $::env(ECO_BEAT_TOLERANCE)
+set beat_ff_min $::env(ECO_BEAT_FF_MIN)
 set routing_set 0
 extract $work/eco_beat_0.spef
 set beat_setup_before [sta::worst_slack_cmd max]
 report_beat_steps $partitions $inside "before the beat pass"
 for {set round 1} {$round <= 3} {incr round} {
-  # Swaps first, where the pass's own cells can move the step
-  foreach partition $partitions {
-    tune_beat $partition $inside $beat_aim $beat_tolerance
-  }
+  # Flavours first, where the delay cells can move the steps
   set short {}
   foreach partition $partitions {
-    lassign [beat_step $partition slow $inside] word beat
-    set step [expr {$beat - $word}]
-    if {$step < $beat_min} {
+    if {![tune_beat $partition $inside $beat_aim $beat_tolerance $beat_ff_min]
+        && [beat_short $partition $inside $beat_min $beat_ff_min]} {
+      lassign [beat_step $partition slow $inside] word beat
+      set step [expr {$beat - $word}]
       lappend short [list $partition [expr {max(1, int(round(($beat_aim - $step) / $::env(ECO_BEAT_CELL_PS))))}]]
     }
   }
@@ -630,10 +714,17 @@ for {set round 1} {$round <= 3} {incr round} {
   extract $work/eco_beat_$round.spef
   report_beat_steps $partitions $inside "round $round, routed"
 }
-lassign [report_beat_steps $partitions $inside "after the beat pass"] beat_low beat_high
+# The cells of the last round get their flavours too
+foreach partition $partitions {
+  tune_beat $partition $inside $beat_aim $beat_tolerance $beat_ff_min
+}
+lassign [report_beat_steps $partitions $inside "after the beat pass"] beat_low beat_high fast_low
 if {$beat_low < $beat_min || $beat_high > $beat_max} {
   utl::error FLW 925 [format "ECO: beats come %.1f to %.1f ps after the words, outside %s to %s ps." \
     $beat_low $beat_high $beat_min $beat_max]
+}
+if {$fast_low < $beat_ff_min} {
+  utl::error FLW 928 [format "ECO: beats come %.1f ps after the words at FF, under %s ps." $fast_low $beat_ff_min]
 }
 set beat_setup_after [sta::worst_slack_cmd max]
 utl::info FLW 926 [format "ECO: worst setup slack %.1f ps at SS before the beat pass, %.1f ps after." \

@@ -64,7 +64,15 @@ proc arrival {pin_name clock} {
 # beats came 23.3 and 27.0 ps after the words. A chain that lost a buffer
 # gets none back, and one that gained a buffer loses none, so that a step
 # cannot swing between the two.
-proc tune {pin_name clock target tolerance cells} {
+# A divided clock's chain keeps its last buffer (KEEP_LAST). Without any, a
+# partition's clk_div2 pin reads 27 to 32 ps after the SRAMs once extracted,
+# and one buffer at its fastest flavour adds about 15 ps at SS, more than the
+# tolerance: the tuning took that buffer out wherever it overshot, and the
+# swaps after detailed routing then had no cell to slow, so the words stayed
+# at 27.0 to 31.9 ps against the 40 to 55 of the arrival order (release 1.1
+# and a trial of 9f99b03). With the buffer kept, the words came 42.3 to
+# 45.8 ps after the SRAMs once extracted (record fxrx/25), inside the window.
+proc tune {pin_name clock target tolerance cells {keep_last 0}} {
   set steps 0
   set removed 0
   set added 0
@@ -89,7 +97,7 @@ proc tune {pin_name clock target tolerance cells} {
         break
       }
     }
-    if {!$done && $now > $target && [llength $chain] > 0 && !$added} {
+    if {!$done && $now > $target && [llength $chain] > ($keep_last ? 1 : 0) && !$added} {
       # Take the buffer nearest the pin out of the chain.
       set inst [lindex $chain 0]
       set input_net [[$inst findITerm A] getNet]
@@ -140,7 +148,7 @@ foreach inst [$block getInsts] {
 foreach partition $partitions {
   foreach {clock group} {clk_div2 word clk_div4 overhead} {
     set target [expr {$sram + $::env(FXRX_ROUTED_WORD_STEP) - [dict get $inside $group slow]}]
-    set arrival [tune $partition/$clock $clock $target $tolerance $cells]
+    set arrival [tune $partition/$clock $clock $target $tolerance $cells 1]
     utl::info FLW 990 [format "%s/%s: %.1f ps for %.1f ps." $partition $clock $arrival $target]
   }
   set word [expr {[arrival $partition/clk_div2 clk_div2] + [dict get $inside word slow]}]
