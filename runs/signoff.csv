@@ -4,19 +4,19 @@ fxrx,bench_latency_spread_cycles,0
 fxrx,bench_payload_bits_per_cycle,1599.04
 fxrx,bench_traffic_end_ns,30000.2
 fxrx,bench_traffic_start_ns,18179.2
-fxrx,cell_area_um2,7656.77
+fxrx,cell_area_um2,7661.98
 fxrx,core_area_um2,122022
 fxrx,die_area_um2,125095
 fxrx,excepted_endpoints,8578
 fxrx,exceptions,14
-fxrx,hold_slack_ns,0.010159
+fxrx,hold_slack_ns,0.009734
 fxrx,max_delays_ns,5.8889
 fxrx,period_ns,0.8889
-fxrx,power_mw,179.847
+fxrx,power_mw,179.254
 fxrx,setup_slack_ns,0
 fxrx,synth_cells,19901
 fxrx,timed_endpoints,33901
-fxrx,wire_length_um,1.61905e+06
+fxrx,wire_length_um,1.61841e+06
 fxrx_eco,bench_latency_cycles,9
 fxrx_eco,bench_latency_spread_cycles,0
 fxrx_eco,bench_payload_bits_per_cycle,1599.04
