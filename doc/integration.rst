@@ -483,21 +483,20 @@ The SRAM abstract and Liberty come from the kit.
 Open items
 ----------
 
-* Both levels are signed off in release 1.4 (records fxrx_intf/16 and
-  fxrx/24), with every project check of the hierarchy passing (record
-  checks/39). A rebuild from a clean checkout gave the same figures, and
-  both levels pass the release bars (record release/05).
-* The flat hierarchy's margins (record checks/39): the worst hold at FF is
+* Both levels are signed off in release 1.5 (records fxrx_intf/18 and
+  fxrx/26), with every project check of the hierarchy passing (record
+  checks/43); the release bars are record release/06. Release 1.5 has not
+  been rebuilt from a clean checkout.
+* The flat hierarchy's margins (record checks/43): the worst hold at FF is
   +3.2 ps, inside a partition (clk_div2, beat A to the word register), the
-  worst ingress setup +15.1 ps at SS, and the clk_core insertion delay
-  533.3 ps at SS, 61.7 ps under 595 ps.
-* The partitions' word registers follow the SRAMs by 15.9 to 19.5 ps at SS,
-  under the 40 to 55 ps that the arrival order plans (record fxrx/23). The
-  crossings, skew and flat hold that the order serves are met. The cause and
-  the trials are in record checks/28.
+  worst egress hold +16.0 ps at FF, the worst ingress setup +20.5 ps at SS,
+  and the clk_core insertion delay 554.3 ps at SS, 40.7 ps under 595 ps.
+* The partitions' word registers follow the SRAMs by 42.3 to 45.8 ps at
+  SS, inside the 40 to 55 ps that the arrival order plans, and the beats
+  follow the words by 23.3 to 26.7 ps (record fxrx/25).
 * Capture cycles under ``scan_mode`` run on ``clk_scan`` and are no mode of
-  the sign-off. ``make capture-hold`` times them flat. On the release 1.4
-  layout every register of both levels holds (record checks/39). Release 1.1's layout missed by 0.15 ps at FF inside
+  the sign-off. ``make capture-hold`` times them flat. On the release 1.5
+  layout every register of both levels holds (record checks/43). Release 1.1's layout missed by 0.15 ps at FF inside
   ``u_intf2`` (``u_ohx.taken_toggle`` on clk_div4 to ``u_ohx.taken_seen`` on
   clk_core), because under ``scan_mode`` the divided clocks lost the
   dividers' lead over the matched delay and reached the partitions 46 to

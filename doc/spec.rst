@@ -657,14 +657,15 @@ strips between SRAM rows.
 Insertion delay at SS is at most 595 ps on clk_core and 714 ps on the divided
 clocks, from the clock port to the register pins inside the partitions. We
 plan 120 ps in the generator, 200 ps in the top's tree to a partition pin and
-200 ps inside the partition. The release 1.4 layout reaches 533.3 ps on
-clk_core and 517.4 ps on the divided clocks at SS, and the clk_core tree
-spans 55.2 ps at SS and 54.1 ps at FF (run checks/39). The beats there
-follow the words by 23.4 to 25.9 ps, but the words follow the SRAMs by only
-15.9 to 19.5 ps, under the planned 40 to 55 ps (run fxrx/23); release 1.0
-had 44.6 to 46.3 ps (run checks/19). Trial layouts with the words inside their window
-missed flat hold at FF inside the partitions and spanned up to 98 ps of
-clk_core (run checks/28).
+200 ps inside the partition. The release 1.5 layout reaches 554.3 ps on
+clk_core and 539.0 ps on the divided clocks at SS, and the clk_core tree
+spans 77.7 ps at SS and 58.9 ps at FF (run checks/43). Its words follow the
+SRAMs by 42.3 to 45.8 ps and its beats follow the words by 23.3 to 26.7 ps
+at SS (run fxrx/25). Each partition's beat step must also stay at about
+24 ps or more at FF, where the partition's hold from beat A into the word
+register binds: a trial with the words in their window left one
+partition's beats 12.5 ps after its words at FF, and that path missed flat
+hold by 10.5 ps (run fxrx/25).
 
 Clock tree of the top
 ~~~~~~~~~~~~~~~~~~~~~
@@ -676,6 +677,11 @@ Clock tree of the top
   registers must not lead the SRAMs, or the clk_core tree would span more
   than its skew limit. Register leaves and clock gates of the top that lead
   the SRAMs by more than 6 ps are delayed at the tree.
+* On global-route parasitics each divided clock's chain in front of a
+  partition keeps its last delay buffer, and the word step there is aimed at
+  20 ps, which that buffer meets. Without the buffer the words came 16 to
+  20 ps after the SRAMs once extracted (run fxrx/23), and with a second one
+  60 to 65 ps (run fxrx/25); with one, 42 to 46 ps.
 * After detailed routing the steps are set again on the extracted parasitics.
   The word step is aimed at 45 +/- 3 ps and the beat step at 23 +/- 2 ps, in
   the lower part of their windows, because the partitions' clk_core registers
@@ -695,15 +701,16 @@ Clock tree of the top
   late at FF, where the partitions' clk_core to clk_div2 word registers hold
   by a few ps (run checks/28).
 * The ECO stage on the routed top first sets the beat step again on extracted
-  wires: a partition whose beats come less than 20 ps after its words gets a
-  BUFx2 cell in front of its clk_core pin for each 35 ps lacking, rounded,
-  and the cell's flavour is swapped until the step is 25 +/- 2 ps at SS. The
-  global-route hook can take every delay buffer out of a partition's clk_core
-  chain, and on the layout of c967335 three partitions' beats came 1.8 to
-  5.5 ps after their words once extracted, where flat hold from beat A into
-  the word register missed by 10.7 ps at SS and 7.4 ps at FF (run
-  checks/37). The aim lies above the route hook's 23 ps for hold at FF,
-  where the steps are smaller than at SS in some partitions.
+  wires. It times every setting of the flavours of a partition's clk_core
+  delay cells at SS and FF and takes the one nearest 25 ps at SS, within
+  2 ps, with at least 24 ps at FF. A partition whose step stays short at
+  either corner with the slowest flavours gets a BUFx2 cell in front of its
+  clk_core pin for each 35 ps lacking, rounded, at least one. The
+  global-route hook can take every delay buffer out of a partition's
+  clk_core chain, and on the layout of c967335 three partitions' beats came
+  1.8 to 5.5 ps after their words once extracted, where flat hold from beat
+  A into the word register missed by 10.7 ps at SS and 7.4 ps at FF (run
+  checks/37). The aim lies above the route hook's 23 ps for hold at FF.
 * The ECO stage on the routed top fixes each endpoint with less than 4 ps of
   hold slack at SS or FF with one delay cell in front of it, where its setup
   slack at SS is at least 40 ps. Hold is repaired on estimates before that,

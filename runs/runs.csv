@@ -105,3 +105,8 @@ release/05-release-bars,fxrx_intf,release bars,30586e0,37.4,0.0,1.5,,0,4350.0,22
 release/05-release-bars,fxrx,release bars,30586e0,0.0,0.0,10.2,,0,7656.8,19901,"SIGNOFF PASS, 30 passed, record 20 of 20"
 checks/41-ci-time,both,ci,30586e0,,,,,,,,"15 passed in 16 min 22 s (982 s), clean clone, empty environment, new machine; under the 20 min aim"
 checks/42-model-lock-falls,fxrx,model harness,"RTL of a9451ea, model and tests of the commit that adds this row",,,,,,,,"unit tests 31 passed (5 of 6 new fail on the previous model); harness 10 passed in 84 s: five cases at CORR_OFFSETS 40 and 10, hits taken, locks and relocks equal the model's"
+fxrx/25-arrival-order,fxrx,trial route and ECO,"7b4033a with the global-route rule of c5820c1, separate working tree",,,,,,,,"words 60.1-65.2 ps after the SRAMs (two buffers a chain); u_intf3 beats 12.5 ps after its words at FF; flat hold FF -10.5 ps on 336 endpoints (sign-off extraction); not taken"
+fxrx/25-arrival-order,fxrx,route and ECO,ba11ff8,,,,,,,,"words 42.3-45.8 ps after the SRAMs; beats 23.3-26.7 ps after the words at SS, 24.6-28.9 at FF; clk_core spread 84.5 ps at the route hook; final DEF byte-equal between trial and main builds"
+fxrx_intf/18-signoff-whole,fxrx_intf,sign-off whole,ba11ff8,37.4,0.0,1.5,,0,4350.0,22788,"SIGNOFF PASS, 27 passed; figures equal to fxrx_intf/16"
+fxrx/26-signoff-whole,fxrx,sign-off whole,ba11ff8,0.0,0.0,9.7,,0,7662.0,19901,"SIGNOFF PASS, 29 passed; 179.25 mW; IR 1.09%; clock slew 39.0 ps TT"
+checks/43-routed-checks,both,own checks,ba11ff8,,,3.2,,,,,"all pass; flat hold clk_div2 +6.8 ps SS, +3.2 ps FF; clk_core skew 77.7 ps SS; SRAM-pin setup +31.9 ps SS"
