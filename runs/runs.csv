@@ -110,3 +110,5 @@ fxrx/25-arrival-order,fxrx,route and ECO,ba11ff8,,,,,,,,"words 42.3-45.8 ps afte
 fxrx_intf/18-signoff-whole,fxrx_intf,sign-off whole,ba11ff8,37.4,0.0,1.5,,0,4350.0,22788,"SIGNOFF PASS, 27 passed; figures equal to fxrx_intf/16"
 fxrx/26-signoff-whole,fxrx,sign-off whole,ba11ff8,0.0,0.0,9.7,,0,7662.0,19901,"SIGNOFF PASS, 29 passed; 179.25 mW; IR 1.09%; clock slew 39.0 ps TT"
 checks/43-routed-checks,both,own checks,ba11ff8,,,3.2,,,,,"all pass; flat hold clk_div2 +6.8 ps SS, +3.2 ps FF; clk_core skew 77.7 ps SS; SRAM-pin setup +31.9 ps SS"
+release/06-release-bars,fxrx_intf,release bars,"ba11ff8 layouts, files of 8368b36",37.4,0.0,1.5,,0,4350.0,22788,"SIGNOFF PASS, 28 passed, record 20 of 20; one mutant survivor (16)"
+release/06-release-bars,fxrx,release bars,"ba11ff8 layouts, files of 8368b36",0.0,0.0,9.7,,0,7662.0,19901,"SIGNOFF PASS, 30 passed, record 20 of 20"
