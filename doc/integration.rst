@@ -485,8 +485,8 @@ Open items
 
 * Both levels are signed off in release 1.5 (records fxrx_intf/18 and
   fxrx/26), with every project check of the hierarchy passing (record
-  checks/43); the release bars are record release/06. Release 1.5 has not
-  been rebuilt from a clean checkout.
+  checks/43); the release bars are record release/06, and a clean checkout
+  rebuilt both levels byte for byte (record release/07).
 * The flat hierarchy's margins (record checks/43): the worst hold at FF is
   +3.2 ps, inside a partition (clk_div2, beat A to the word register), the
   worst egress hold +16.0 ps at FF, the worst ingress setup +20.5 ps at SS,

@@ -112,3 +112,5 @@ fxrx/26-signoff-whole,fxrx,sign-off whole,ba11ff8,0.0,0.0,9.7,,0,7662.0,19901,"S
 checks/43-routed-checks,both,own checks,ba11ff8,,,3.2,,,,,"all pass; flat hold clk_div2 +6.8 ps SS, +3.2 ps FF; clk_core skew 77.7 ps SS; SRAM-pin setup +31.9 ps SS"
 release/06-release-bars,fxrx_intf,release bars,"ba11ff8 layouts, files of 8368b36",37.4,0.0,1.5,,0,4350.0,22788,"SIGNOFF PASS, 28 passed, record 20 of 20; one mutant survivor (16)"
 release/06-release-bars,fxrx,release bars,"ba11ff8 layouts, files of 8368b36",0.0,0.0,9.7,,0,7662.0,19901,"SIGNOFF PASS, 30 passed, record 20 of 20"
+release/07-clean-rebuild,both,make signoff clean checkout,84e5f4b,,,,,,,,"69 min: fxrx_intf SIGNOFF PASS 27, fxrx SIGNOFF PASS 29, own checks all pass; both final DEFs byte-equal to the release build; signoff.csv unchanged"
+checks/44-ci-time,both,ci,84e5f4b,,,,,,,,"15 passed in 17 min 34 s (1054 s), clean clone, empty environment"
