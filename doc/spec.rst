@@ -206,9 +206,11 @@ LOCKED    The locked offset is tested at each expected marker. A clean miss
           between.
 ========  ====================================================================
 
-The state is coded 0 HUNT, 1 VERIFY, 2 LOCKED in ``sts_state``. With
-``CORR_OFFSETS`` at 40 a hunt finds the marker within one frame, and at 10
-within four frames. Locking then takes ``verify_frames`` more frames.
+The state is coded 0 HUNT, 1 VERIFY, 2 LOCKED in ``sts_state``. A hit or a
+marker decision shows in ``sts_state`` three edges after the edge that samples
+its ``C``, and a fall of ``ing_fec_lock`` one edge after the edge that samples
+the low. With ``CORR_OFFSETS`` at 40 a hunt finds the marker within one frame,
+and at 10 within four frames. Locking then takes ``verify_frames`` more frames.
 
 Errored markers
 ^^^^^^^^^^^^^^^
@@ -478,7 +480,9 @@ counts beats at the write side.
    inserts and the others do not.
 #. A relock of any interface, a write of ``realign`` in CONTROL, or a
    ``rst_core_n`` reset also ends alignment and restarts the search once all
-   four are LOCKED.
+   four are LOCKED. After a relock, egress carries gaps from the first beat A
+   that would be launched three or more edges after the edge at which
+   ``sts_state`` leaves LOCKED.
 
 A second frame start of one interface inside the window, or a lone frame
 start read while the controller waits for the read-side confirmation, fails

@@ -38,6 +38,14 @@ WINDOW_BEATS = 127
 # Egress launch edge counted from the edge that samples C, the ingress beat
 # completing a frame beat. Latency from P is one more with no gap between.
 COMPLETE_TO_EGRESS = 8
+# The partition's state register shows a decision STATE_LATENCY edges after
+# the edge that samples its C, and a fall of the lock FALL_LATENCY edges after
+# the edge that samples the low. Egress carries gaps from the first word
+# boundary LEAVE_TO_GAP edges or more after the first edge that shows an
+# interface out of LOCKED.
+STATE_LATENCY = 3
+FALL_LATENCY = 1
+LEAVE_TO_GAP = 3
 LATENCY = 9
 
 POPCOUNT = np.array([bin(value).count("1") for value in range(1 << SYMBOL_BITS)], dtype=np.int16)
@@ -310,6 +318,20 @@ def run_interface(ingress, config):
     return trace
 
 
+def shown_states(trace, fec_lock, edges):
+    """The state that the partition's register holds after each edge."""
+    cycles = len(trace.state)
+    shown = np.full(edges, HUNT, dtype=np.int8)
+    count = min(edges - STATE_LATENCY, cycles)
+    shown[STATE_LATENCY:STATE_LATENCY + count] = trace.state[:count]
+    shown[STATE_LATENCY + cycles:] = trace.state[-1]
+    # a fall that the machine acts on; one between a hunt hit and its take is not
+    for cycle in np.flatnonzero(~np.asarray(fec_lock, dtype=bool)):
+        if trace.state[cycle] == HUNT:
+            shown[cycle + FALL_LATENCY:cycle + STATE_LATENCY] = HUNT
+    return shown
+
+
 def member_at(trace, cycle):
     member = None
     for changed, number in trace.member_events:
@@ -337,8 +359,12 @@ def decide(opened, decided, starts, members):
 
 
 # sof and locked are (cycles, 4) on the write-side beat time
-def run_deskew(sof, locked, member_of, config, word_phase=0):
+def run_deskew(sof, locked, member_of, config, word_phase=0, shown_locked=None):
     cycles = len(sof)
+    if shown_locked is None:
+        shown_locked = np.zeros_like(locked)
+        shown_locked[STATE_LATENCY:] = locked[:cycles - STATE_LATENCY]
+    shown_all = np.append(shown_locked.all(axis=1), False)
     attempts = []
     alignments = []
     realigns = 0
@@ -356,19 +382,25 @@ def run_deskew(sof, locked, member_of, config, word_phase=0):
         beat_a = (cycle + word_phase) % 2 == 0
         return cycle + COMPLETE_TO_EGRESS + (2 if beat_a else 1)
 
-    def close(cycle):
+    def close(cycle, end=None):
         nonlocal current
         if current is not None:
-            current.egress_end = word_end(cycle)
+            current.egress_end = word_end(cycle) if end is None else end
             alignments.append(current)
             current = None
+
+    def leave_end(cycle):
+        # a relock ends egress at a word boundary once the partitions' state
+        # registers show it
+        end = cycle + int(np.argmin(shown_all[cycle:])) + LEAVE_TO_GAP
+        return end if (end + word_phase) % 2 == 0 else end + 1
 
     for cycle in range(cycles):
         starting = [p for p in range(INTERFACES) if sof[cycle, p]]
 
         if not (locked[cycle].all() and config.deskew_enable):
             if mode == "aligned":
-                close(cycle)
+                close(cycle, leave_end(cycle))
             mode = "idle"
             if starting:
                 last_start = cycle
@@ -455,8 +487,10 @@ def run(ingress_list, config=None, word_phase=0):
     traces = [run_interface(ingress, config) for ingress in ingress_list]
     sof = np.stack([t.sof for t in traces], axis=1)
     locked = np.stack([t.state == LOCKED for t in traces], axis=1)
+    shown_locked = np.stack([shown_states(t, ingress.fec_lock, cycles) == LOCKED
+                             for t, ingress in zip(traces, ingress_list)], axis=1)
     attempts, alignments, realigns = run_deskew(
-        sof, locked, lambda p, cycle: member_at(traces[p], cycle), config, word_phase)
+        sof, locked, lambda p, cycle: member_at(traces[p], cycle), config, word_phase, shown_locked)
 
     valid = np.zeros((cycles, STREAMS), dtype=bool)
     start_of_frame = np.zeros((cycles, STREAMS), dtype=bool)

@@ -136,12 +136,13 @@ def read_status(path):
 
 
 # CHECKS
-# The model decides a hit or a marker at the cycle that samples its C. The
-# RTL's state register shows the decision STATE_LATENCY rows later in the dump.
-STATE_LATENCY = 3
+STATE_LATENCY = fm.STATE_LATENCY
+# The harness releases reset so that beat A of each word is the ingress beat
+# sampled at an odd edge.
+WORD_PHASE = 1
 
 
-def compare_lock(name, result, states, relocks):
+def compare_lock(name, ingress, result, states, relocks):
     notes = []
     for p, trace in enumerate(result.interfaces):
         rtl = states[:, p]
@@ -154,9 +155,29 @@ def compare_lock(name, result, states, relocks):
             assert entries[state] == model[state], (
                 f"{name}: interface {p} {label} at rtl rows {entries[state]}, model {model[state]}")
         assert relocks[p] == trace.relocks, f"{name}: interface {p} relocks rtl {relocks[p]} model {trace.relocks}"
-        notes.append(f"interface {p}: {len(entries[fm.VERIFY])} hits taken, {len(entries[fm.LOCKED])} locks "
-                     f"and {relocks[p]} relocks as the model")
+
+        # every row, HUNT entries included
+        expected = fm.shown_states(trace, ingress[p].fec_lock, len(rtl))
+        wrong = np.flatnonzero(rtl != expected)
+        assert len(wrong) == 0, (
+            f"{name}: interface {p} state differs at {len(wrong)} rows, first at row {wrong[0]}: "
+            f"rtl {rtl[wrong[0]]}, model {expected[wrong[0]]}")
+        hunts = int(np.count_nonzero((rtl[1:] == fm.HUNT) & (rtl[:-1] != fm.HUNT)))
+        notes.append(f"interface {p}: {len(entries[fm.VERIFY])} hits taken, {len(entries[fm.LOCKED])} locks, "
+                     f"{hunts} returns to HUNT and {relocks[p]} relocks as the model, "
+                     f"state equal at all {len(rtl)} rows")
     return notes
+
+
+def egress_stretches(valid, quiet=64):
+    """First and last edge of each stretch of egress beats with no long gap."""
+    edges = np.flatnonzero(valid.any(axis=1))
+    if not len(edges):
+        return []
+    breaks = np.flatnonzero(np.diff(edges) > quiet)
+    firsts = np.concatenate([[edges[0]], edges[breaks + 1]])
+    lasts = np.concatenate([edges[breaks], [edges[-1]]])
+    return list(zip(firsts.tolist(), lasts.tolist()))
 
 
 def compare_egress(name, ingress, result, valid, sof, data):
@@ -165,64 +186,78 @@ def compare_egress(name, ingress, result, valid, sof, data):
     notes = []
 
     assert result.alignments, f"{name}: the model never aligns"
-    alignment = result.alignments[0]
-    notes.append(f"model reference {result.attempts[-1].reference}, delay {alignment.delay}, "
-                 f"crossbar {alignment.crossbar}, egress from edge {alignment.egress_start}")
-    model_valid, model_sof, model_data = fm.egress_streams(
-        result.interfaces, alignment.delay, alignment.crossbar, cycles)
+    stretches = egress_stretches(valid)
+    assert stretches, f"{name}: the RTL egress never carries a beat"
+    assert len(stretches) == len(result.alignments), (
+        f"{name}: rtl egress in {len(stretches)} stretches {stretches}, model aligns {len(result.alignments)} times")
+    firsts = [first for first, _ in stretches] + [cycles]
+    unaligned_from = 0
 
-    # unaligned egress
-    started = np.flatnonzero(valid.any(axis=1))
-    assert len(started), f"{name}: the RTL egress never carries a beat"
-    first = started[0]
-    notes.append(f"rtl egress from edge {first}")
-    assert not sof[:first].any(), f"{name}: egr_sof before the first valid beat"
-    assert not data[:first].any(), f"{name}: egr_data not zero while unaligned"
-    assert valid[first].all(), f"{name}: streams start in different edges: {valid[first].astype(int)}"
+    for number, alignment in enumerate(result.alignments):
+        first = firsts[number]
+        notes.append(f"alignment {number}: model reference {alignment.delay.index(0)}, delay {alignment.delay}, "
+                     f"crossbar {alignment.crossbar}, egress edges {alignment.egress_start} to "
+                     f"{alignment.egress_end - 1}; rtl {stretches[number][0]} to {stretches[number][1]}")
+        model_valid, model_sof, model_data = fm.egress_streams(
+            result.interfaces, alignment.delay, alignment.crossbar, cycles)
+        model_valid[alignment.egress_end:] = False
+        model_sof[alignment.egress_end:] = False
 
-    # alignment point
-    model_starts = np.flatnonzero(model_sof[:, 0])
-    lead = [first - e for e in model_starts if 1 <= first - e <= 2]
-    assert lead, f"{name}: first egress beat at edge {first} does not follow a frame start read"
-    group = int(np.searchsorted(model_starts, first - lead[0]))
-    model_group = int(np.searchsorted(model_starts, alignment.egress_start - 2))
-    notes.append(f"rtl aligns at frame start {group}, model at {model_group}, "
-                 f"first beat is frame beat {4 + lead[0]}")
-    assert abs(group - model_group) <= 1, f"{name}: aligned {group - model_group} frames from the model"
+        # unaligned egress
+        gap = slice(unaligned_from, first)
+        assert not sof[gap].any(), f"{name}: egr_sof while unaligned before edge {first}"
+        assert not data[gap].any(), f"{name}: egr_data not zero while unaligned before edge {first}"
+        assert valid[first].all(), f"{name}: streams start in different edges: {valid[first].astype(int)}"
+        unaligned_from = min(alignment.egress_end, cycles)
 
-    # aligned egress
-    window = slice(first, cycles)
-    mismatches = []
-    for field, rtl, model in (("valid", valid, model_valid), ("sof", sof, model_sof)):
-        for edge, stream in np.argwhere(rtl[window] != model[window])[:8]:
-            mismatches.append(f"edge {first + edge} stream {stream} {field} rtl {int(rtl[first + edge, stream])} "
-                              f"model {int(model[first + edge, stream])}")
-    both = valid[window] & model_valid[window]
-    wrong = np.argwhere(both & (data[window] != model_data[window]).any(axis=2))
-    for edge, stream in wrong[:8]:
-        mismatches.append(f"edge {first + edge} stream {stream} data rtl "
-                          f"{data[first + edge, stream].tolist()} model {model_data[first + edge, stream].tolist()}")
-    assert not mismatches, f"{name}: egress differs from the model\n" + "\n".join(mismatches)
-    compared = int(valid[window].sum())
-    assert compared >= 16 * fm.PAYLOAD_BEATS, f"{name}: only {compared} beats compared"
-    notes.append(f"{compared} egress beats equal, {int(sof[window].sum()) // 16} frame starts")
+        # alignment point
+        model_starts = np.flatnonzero(model_sof[:, 0])
+        lead = [first - e for e in model_starts if 1 <= first - e <= 2]
+        assert lead, f"{name}: egress beat at edge {first} does not follow a frame start read"
+        group = int(np.searchsorted(model_starts, first - lead[0]))
+        model_group = int(np.searchsorted(model_starts, alignment.egress_start - 2))
+        notes.append(f"rtl aligns at frame start {group}, model at {model_group}, "
+                     f"first beat is frame beat {4 + lead[0]}")
+        assert abs(group - model_group) <= 1, f"{name}: aligned {group - model_group} frames from the model"
+        assert first == alignment.egress_start, (
+            f"{name}: egress starts at edge {first}, model {alignment.egress_start}")
 
-    # instances of one interface in step, frame starts of all sixteen together
-    by_interface = valid[window].reshape(-1, fm.INTERFACES, fm.INSTANCES)
-    assert (by_interface == by_interface[:, :, :1]).all(), f"{name}: instances of an interface differ in valid"
-    assert (sof[window] == sof[window][:, :1]).all(), f"{name}: frame starts differ across streams"
+        # aligned egress, up to the next stretch
+        window = slice(first, firsts[number + 1])
+        mismatches = []
+        for field, rtl, model in (("valid", valid, model_valid), ("sof", sof, model_sof)):
+            for edge, stream in np.argwhere(rtl[window] != model[window])[:8]:
+                mismatches.append(f"edge {first + edge} stream {stream} {field} rtl "
+                                  f"{int(rtl[first + edge, stream])} model {int(model[first + edge, stream])}")
+        both = valid[window] & model_valid[window]
+        wrong = np.argwhere(both & (data[window] != model_data[window]).any(axis=2))
+        for edge, stream in wrong[:8]:
+            mismatches.append(f"edge {first + edge} stream {stream} data rtl "
+                              f"{data[first + edge, stream].tolist()} model "
+                              f"{model_data[first + edge, stream].tolist()}")
+        assert not mismatches, f"{name}: egress differs from the model\n" + "\n".join(mismatches)
+        compared = int(valid[window].sum())
+        assert compared >= 16 * fm.PAYLOAD_BEATS, f"{name}: only {compared} beats compared"
+        notes.append(f"{compared} egress beats equal, {int(sof[window].sum()) // 16} frame starts")
 
-    # latency of the reference interface
-    reference = alignment.delay.index(0)
-    trace = result.interfaces[reference]
-    valid_cycles = np.flatnonzero(ingress[reference].valid)
-    stream = 4 * alignment.crossbar.index(reference)
-    for edge in first + np.flatnonzero(sof[window, stream]):
-        complete = edge - fm.COMPLETE_TO_EGRESS
-        assert trace.sof[complete]
-        sampled = valid_cycles[np.searchsorted(valid_cycles, complete) - 1]
-        notes.append(f"reference latency {edge - sampled} at edge {edge}")
-        assert edge - sampled == fm.LATENCY
+        # instances of one interface in step, frame starts of all sixteen
+        # together, up to the last edge, which can carry a lone frame start
+        steady = slice(first, min(alignment.egress_end - 1, firsts[number + 1]))
+        by_interface = valid[window].reshape(-1, fm.INTERFACES, fm.INSTANCES)
+        assert (by_interface == by_interface[:, :, :1]).all(), f"{name}: instances of an interface differ in valid"
+        assert (sof[steady] == sof[steady][:, :1]).all(), f"{name}: frame starts differ across streams"
+
+        # latency of the reference interface
+        reference = alignment.delay.index(0)
+        trace = result.interfaces[reference]
+        valid_cycles = np.flatnonzero(ingress[reference].valid)
+        stream = 4 * alignment.crossbar.index(reference)
+        for edge in first + np.flatnonzero(sof[window, stream]):
+            complete = edge - fm.COMPLETE_TO_EGRESS
+            assert trace.sof[complete]
+            sampled = valid_cycles[np.searchsorted(valid_cycles, complete) - 1]
+            notes.append(f"reference latency {edge - sampled} at edge {edge}")
+            assert edge - sampled == fm.LATENCY
     return notes
 
 
@@ -256,7 +291,7 @@ def test_rtl_against_model(simulators, path, corr):
             event["frame"] += groups - 1
     ingress, _ = fm.build_ingress(case, extra_frames=groups - 1)
     config = fm.LockConfig(corr_offsets=corr)
-    result = fm.run(ingress, config)
+    result = fm.run(ingress, config, word_phase=WORD_PHASE)
     cycles = len(ingress[0].valid)
 
     work = BUILD / f"corr{corr}" / name
@@ -270,7 +305,7 @@ def test_rtl_against_model(simulators, path, corr):
     assert run.returncode == 0, f"{name}: simulation failed, see {work / 'simulation.log'}"
 
     states, relocks = read_status(work / "status.txt")
-    notes = compare_lock(name, result, states, relocks)
+    notes = compare_lock(name, ingress, result, states, relocks)
     (work / "compare.txt").write_text("\n".join(notes) + "\n")
     valid, sof, data = read_egress(work / "egress.hex")
     notes += compare_egress(name, ingress, result, valid, sof, data)

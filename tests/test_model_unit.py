@@ -330,3 +330,38 @@ def test_fall_two_edges_after_a_hunt_hit():
     case, ingress, trace = fall_run(0, 2)
     assert trace.offsets == [(frame_beat_cycle(case, ingress, 0, 1, 1), 0)]
     assert trace.lock_cycles == [frame_beat_cycle(case, ingress, 0, 3, 1)]
+
+
+# STATE AS THE RTL SHOWS IT, AND EGRESS AT A RELOCK
+def test_shown_state_of_a_fall_and_a_miss():
+    case = make_case(frames=12, lock_falls=[{"interface": 0, "frame": 4, "after": 500, "edges": 1}],
+                     marker_misses=[{"interface": 1, "frame": f} for f in (4, 5, 6, 7)])
+    ingress, _ = fm.build_ingress(case)
+    result = fm.run(ingress)
+    edges = len(ingress[0].valid) + 10
+
+    # a fall shows at the next edge
+    fall = frame_beat_cycle(case, ingress, 0, 4, 1) + 500
+    shown = fm.shown_states(result.interfaces[0], ingress[0].fec_lock, edges)
+    assert shown[fall] == fm.LOCKED
+    assert (shown[fall + 1:fall + 4] == fm.HUNT).all()
+
+    # the fourth missed marker shows three edges after its C
+    miss = frame_beat_cycle(case, ingress, 1, 7, 1)
+    shown = fm.shown_states(result.interfaces[1], ingress[1].fec_lock, edges)
+    assert shown[miss + 2] == fm.LOCKED
+    assert shown[miss + 3] == fm.HUNT
+
+
+@pytest.mark.parametrize("phase", [0, 1])
+@pytest.mark.parametrize("after", [500, 501])
+def test_relock_ends_egress_at_a_word_boundary(phase, after):
+    case = make_case(frames=8, lock_falls=[{"interface": 2, "frame": 5, "after": after, "edges": 1}])
+    ingress, _ = fm.build_ingress(case)
+    result = fm.run(ingress, word_phase=phase)
+    fall = frame_beat_cycle(case, ingress, 2, 5, 1) + after
+    end = fall + fm.FALL_LATENCY + fm.LEAVE_TO_GAP
+    end += (end + phase) % 2
+    assert result.alignments[0].egress_end == end
+    assert result.valid[end - 1].any() or result.valid[end - 2].any()
+    assert not result.valid[end:end + 100].any()

@@ -4,7 +4,7 @@
 
 module fxrx_harness;
 
-  localparam int MAX_CYCLES = 131072;
+  localparam int MAX_CYCLES = 262144;
   localparam int SETTLE_CYCLES = 32;
   localparam int DRAIN_CYCLES = 160;
 
