@@ -40,9 +40,10 @@ def corr_offsets():
     return int(found.group(2))
 
 
-# The design's CORR_OFFSETS, and the fewest offsets a cycle that the RTL
-# allows, whose four groups the design's setting never hunts through.
-CORR_SETTINGS = sorted({corr_offsets(), 10})
+# The design's CORR_OFFSETS, the fewest offsets a cycle that the RTL allows,
+# whose four groups the design's setting never hunts through, and 14, whose
+# last group is short (12 offsets).
+CORR_SETTINGS = sorted({corr_offsets(), 10, 14})
 
 
 def build_simulator(corr):

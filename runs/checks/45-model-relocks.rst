@@ -44,7 +44,9 @@ Runs
 ----
 
 ``python3 -m pytest -q tests/test_model.py tests/test_model_unit.py``: 48
-passed (12 harness runs: six cases at ``CORR_OFFSETS`` 40 and 10).
+passed (12 harness runs: six cases at ``CORR_OFFSETS`` 40 and 10). The
+harness then also runs every case at 14, three groups of which the last
+holds 12 offsets: all six pass (``-k corr14``, 106 s).
 
 In ``relocks`` the RTL's state equals the model's at every one of 200,087
 edges at 40 and 220,055 at 10, with one relock on each interface. At 40 the
@@ -91,7 +93,8 @@ Not covered
 
 * The realign counter and GROUP_STATUS are not dumped, so the harness does
   not compare them with the model.
-* The offset groups are compared at 10 alone, and the sign-off bench
-  (``tb/``) runs at ``CORR_OFFSETS`` 40 only.
+* The offset groups are compared at 10 and 14, not at the other values
+  between 10 and 40, and the sign-off bench (``tb/``) runs at
+  ``CORR_OFFSETS`` 40 only.
 * A relock through ``realign`` in CONTROL or a ``rst_core_n`` reset is not
   in the harness; the bench runs both.
