@@ -442,6 +442,9 @@ def run_deskew(sof, locked, member_of, config, word_phase=0, shown_locked=None):
                     current = Alignment(cycle, start, cycles + COMPLETE_TO_EGRESS + 1,
                                         list(delay), list(crossbar))
                 else:
+                    # a lone frame start before the confirmation fails the attempt
+                    attempts[-1].success = False
+                    attempts[-1].skew_error = True
                     mode = "search"
                     delay = [0] * INTERFACES
             elif mode == "aligned" and read and len(read) != INTERFACES:

@@ -132,8 +132,10 @@ def read_status(path):
     states = np.array([[int(row[0], 16) >> (2 * p) & 3 for p in range(fm.INTERFACES)] for row in rows],
                       dtype=np.int8)
     relocks = [int(word, 16) for word in rows[-1][1:1 + fm.INTERFACES]]
+    aligned = np.array([int(row[1 + fm.INTERFACES], 16) for row in rows], dtype=bool)
+    realigns, failed = (int(word, 16) for word in rows[-1][2 + fm.INTERFACES:4 + fm.INTERFACES])
     # row n holds what edge n - 1 left, as in the egress dump
-    return states[1:], relocks
+    return states[1:], relocks, aligned[1:], realigns, failed
 
 
 # CHECKS
@@ -168,6 +170,16 @@ def compare_lock(name, ingress, result, states, relocks):
                      f"{hunts} returns to HUNT and {relocks[p]} relocks as the model, "
                      f"state equal at all {len(rtl)} rows")
     return notes
+
+
+def compare_group(name, result, aligned, realigns, failed):
+    rises = int(np.count_nonzero(aligned[1:] & ~aligned[:-1]))
+    model_failed = sum(not attempt.success for attempt in result.attempts)
+    assert rises == len(result.alignments), (
+        f"{name}: the group aligns {rises} times, model {len(result.alignments)}")
+    assert realigns == result.realigns, f"{name}: realign count {realigns}, model {result.realigns}"
+    assert failed == model_failed, f"{name}: failed attempts {failed}, model {model_failed}"
+    return [f"group: {rises} alignments, {realigns} realigns and {failed} failed attempts as the model"]
 
 
 def egress_stretches(valid, quiet=64):
@@ -305,8 +317,9 @@ def test_rtl_against_model(simulators, path, corr):
     (work / "simulation.log").write_text(run.stdout + run.stderr)
     assert run.returncode == 0, f"{name}: simulation failed, see {work / 'simulation.log'}"
 
-    states, relocks = read_status(work / "status.txt")
+    states, relocks, aligned, realigns, failed = read_status(work / "status.txt")
     notes = compare_lock(name, ingress, result, states, relocks)
+    notes += compare_group(name, result, aligned, realigns, failed)
     (work / "compare.txt").write_text("\n".join(notes) + "\n")
     valid, sof, data = read_egress(work / "egress.hex")
     notes += compare_egress(name, ingress, result, valid, sof, data)

@@ -211,6 +211,19 @@ def test_member_numbers_not_a_permutation():
     assert alignments == []
 
 
+def test_lone_frame_start_before_the_confirmation():
+    sof, locked = deskew_events((0, 40, 80, 110), (0, 0, 0, 0), frames=5)
+    # interface 0's second frame start one beat early, so it is read alone
+    sof[1000 + FRAME, 0] = False
+    sof[999 + FRAME, 0] = True
+    members = (0, 1, 2, 3)
+    attempts, alignments, realigns = fm.run_deskew(sof, locked, lambda p, c: members[p], fm.LockConfig())
+    assert attempts[0].skew_error and not attempts[0].success
+    assert attempts[1].success
+    assert len(alignments) == 1 and alignments[0].read_start > 1000 + 2 * FRAME
+    assert realigns == 0
+
+
 # EGRESS
 def test_latency_is_nine_at_every_offset():
     for offset in (0, 17, 39):

@@ -27,7 +27,17 @@ What changed
   edges), and valid, frame start and data must equal the model's up to the
   next stretch, including where the alignment ends. The reference latency
   is checked in each alignment.
-* The harness's stimulus memory holds 262,144 cycles (was 131,072).
+* The harness's stimulus memory holds 262,144 cycles (was 131,072), and
+  its status dump adds the group's ``aligned`` flag, realign count and
+  failed attempt count. The test compares the number of alignments and the
+  final counts with the model's.
+* The deskew model now counts a lone frame start read before the
+  read-side confirmation as a failed attempt with ``skew_error``, as the
+  specification's deskew controller says. It had returned to the search
+  without counting, and ``relocks`` at ``CORR_OFFSETS`` 14 showed it: the
+  RTL's failed attempt count was 1, the model's 0, at the gap at ingress
+  beat 120,000. A unit test places such a frame start; it fails on the
+  earlier model.
 * New case ``tests/cases/relocks.json``: interface 0 misses four markers in
   LOCKED; interface 2 misses three, hits one and misses four more; interface
   3 has a one-edge fall and interface 1 a 40-edge fall in LOCKED later on;
@@ -46,14 +56,17 @@ Runs
 ``python3 -m pytest -q tests/test_model.py tests/test_model_unit.py``: 48
 passed (12 harness runs: six cases at ``CORR_OFFSETS`` 40 and 10). The
 harness then also runs every case at 14, three groups of which the last
-holds 12 offsets: all six pass (``-k corr14``, 106 s).
+holds 12 offsets, and compares the group's counts. With the model's
+failed-attempt count mended, ``python3 -m pytest -q tests/test_model.py
+tests/test_model_unit.py`` gives 55 passed in 310 s.
 
 In ``relocks`` the RTL's state equals the model's at every one of 200,087
 edges at 40 and 220,055 at 10, with one relock on each interface. At 40 the
 first alignment ends at interface 0's fourth missed marker and the second at
 a lone frame start that the gap at ingress beat 120,000 puts between the
 interfaces' frame starts; at 10 the second ends at interface 3's one-edge
-fall. Each of the three alignments starts at the model's edge, and the
+fall. At 14 that gap comes while the controller waits for the confirmation,
+so the attempt fails, and the second alignment ends at the fall. Each of the three alignments starts at the model's edge, and the
 reference latency is 9 cycles at every frame start in each. From
 ``compare.txt`` at 40:
 
@@ -91,8 +104,8 @@ sources with one line changed:
 Not covered
 -----------
 
-* The realign counter and GROUP_STATUS are not dumped, so the harness does
-  not compare them with the model.
+* GROUP_STATUS's slips, delays and error flags are not dumped, and the
+  ``aligned`` flag is compared by its number of rises, not edge by edge.
 * The offset groups are compared at 10 and 14, not at the other values
   between 10 and 40, and the sign-off bench (``tb/``) runs at
   ``CORR_OFFSETS`` 40 only.

@@ -1,5 +1,6 @@
 // Replays ingress stimulus from a file into fxrx and dumps the egress and OAM
-// ports, and, with +status, the four lock states and relock counts.
+// ports, and, with +status, the four lock states and relock counts and the
+// group's aligned flag, realign count and failed attempt count.
 `timescale 1ps/1ps
 
 module fxrx_harness;
@@ -165,8 +166,9 @@ module fxrx_harness;
       end
       $fwrite(egress_file, "%h %h %h\n", egr_valid, egr_sof, egress_word);
       if (status_file != 0) begin
-        $fwrite(status_file, "%h %h %h %h %h\n", u_fxrx.intf_state, u_fxrx.relock_count[0],
-                u_fxrx.relock_count[1], u_fxrx.relock_count[2], u_fxrx.relock_count[3]);
+        $fwrite(status_file, "%h %h %h %h %h %h %h %h\n", u_fxrx.intf_state, u_fxrx.relock_count[0],
+                u_fxrx.relock_count[1], u_fxrx.relock_count[2], u_fxrx.relock_count[3],
+                u_fxrx.group_aligned, u_fxrx.realign_count, u_fxrx.failed_count);
       end
       for (int p = 0; p < 4; p++) begin
         if (n < cycles) begin
