@@ -116,3 +116,4 @@ release/07-clean-rebuild,both,make signoff clean checkout,84e5f4b,,,,,,,,"69 min
 checks/44-ci-time,both,ci,84e5f4b,,,,,,,,"15 passed in 17 min 34 s (1054 s), clean clone, empty environment"
 checks/45-model-relocks,both,model tests,7b60d5e,,,,,,,,"55 passed at CORR_OFFSETS 40, 14 and 10; model now counts a lone frame start before the confirmation as a failed attempt; RTL lock state equals the model's at every edge; relocks case: three alignments each starting at the model's edge, latency 9 in each; two RTL mutants fail it"
 checks/46-ci-time,both,ci,0f7de49,,,,,,,,"15 passed in 33 min 22 s (2002 s), clean clone, empty environment, on a replaced machine, where ace6e75 took 2105 s (1054 s for 84e5f4b on the previous machine, checks/44)"
+release/08-rebuild-replaced-machine,both,make signoff clean checkout,a84a1c4,,,,,,,,"109 min on a replaced machine: fxrx_intf SIGNOFF PASS 27, fxrx SIGNOFF PASS 29, own checks 13 of 13 pass with checks/43 figures; signoff.csv unchanged"
